@@ -2,6 +2,7 @@
 # Its settings come as KLayout's -rd options. A cell named in empty_cells may stay
 # without a layout; any other cell without one stops the merge.
 
+import os
 import re
 import sys
 
@@ -19,8 +20,32 @@ def masters_of(lef_files):
     return names
 
 
-lef_files = lef_files.split()
-cell_gds = cell_gds.split()
+def def_masters(path):
+    names = []
+    inside = False
+    with open(path) as def_text:
+        for line in def_text:
+            if re.match(r"\s*COMPONENTS\s", line):
+                inside = True
+            elif re.match(r"\s*END\s+COMPONENTS", line):
+                break
+            elif inside:
+                found = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if found:
+                    names.append(found.group(2))
+    return names
+
+
+# KLayout counts a relative LEF path from the DEF's folder and skips a LEF
+# that it can't find, with only a warning and an empty stand-in for its
+# macros. Every path is made absolute here, and a missing file or a
+# component whose master no LEF defines stops the merge.
+lef_files = [os.path.abspath(path) for path in lef_files.split()]
+cell_gds = [os.path.abspath(path) for path in cell_gds.split()]
+absent = [path for path in lef_files + cell_gds if not os.path.isfile(path)]
+if absent:
+    print("merge: no such file: " + ", ".join(absent))
+    sys.exit(1)
 empty_cells = set(empty_cells.split())
 
 # Read the DEF with the platform's layer map. The LEF files are named with
@@ -35,16 +60,25 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Replace each cell's abstract with its layout from the kit
 masters = masters_of(lef_files)
+undefined = sorted(set(def_masters(def_file)) - masters)
+if undefined:
+    print("merge: no LEF defines " + ", ".join(undefined))
+    sys.exit(1)
+
+# Replace each cell's abstract with its layout. A layout read later takes
+# the place of a cell of the same name, so that a block's GDS, which holds
+# the kit's cells too, doesn't add a second copy of their shapes.
 used = set()
 for index in top.each_child_cell():
     cell = layout.cell(index)
     if cell.name in masters:
         used.add(cell.name)
         cell.clear()
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_gds:
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # Keep the design's own tree only, without the kit's unused cells
 result = pya.Layout()
