@@ -13,14 +13,19 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # M1 and M2 rails on the rows, M5 straps across the rows and over the
 # macros, and M6 straps along the slice, which are its supply pins.
+# The M5 straps stand closer than the M6 straps. At 5.4 um each history
+# macro's M4 supply bars crossed only one M5 strap, and the row-end cells
+# beside the macros hung on up to 4 um of M1/M2 rail: the drop to them was
+# over the slice's share of the static drop.
 set strap_pitch 5.4
+set m5_pitch 3.6
 set strap_offset 0.513
 set strap_width 0.288
 set strap_spacing 0.096
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
