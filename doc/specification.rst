@@ -413,7 +413,8 @@ built to 20 ps of skew every port register stays within 30 ps of the common
 mean.
 
 The arrivals below come from the top's extracted timing in the run recorded
-in ``runs/2026-12-24-first-full-pass.rst``.
+in ``runs/2026-12-24-second-pass.rst`` (the project's clock check on the
+final netlists with extracted parasitics).
 
 .. list-table:: Mean clock arrival at the top, extracted, ``func``
    :header-rows: 1
@@ -423,25 +424,21 @@ in ``runs/2026-12-24-first-full-pass.rst``.
      - TT
      - FF
    * - all core registers
-     - 434.3
-     - 341.2
-     - 292.1
+     - 426.7
+     - 335.1
+     - 287.1
    * - ingress port registers (south)
-     - 438.1
-     - 345.7
-     - 297.2
+     - 424.6
+     - 333.5
+     - 285.9
    * - match port registers (north)
-     - 433.0
-     - 340.3
-     - 291.4
-   * - register block, core side
-     - 436.9
-     - 343.3
-     - 293.9
+     - 431.6
+     - 340.6
+     - 293.2
    * - slice registers against the mean
-     - -1.5 to +0.7
-     - +2.8 to +4.6
-     - +6.4 to +7.6
+     - -5.4 to -3.3
+     - -2.7 to -1.6
+     - -0.2 to +0.1
 
 Floorplan
 ---------
@@ -511,9 +508,11 @@ the spine's bit order from south to north: ``in_``, ``load_``, ``stat_``,
 ``scan_``, ``core_clk``, ``core_rst_n``, ``match_``. The west pair stands in
 MY, which keeps that order from south to north.
 
-The grid has M1 and M2 rails and M5 and M6 straps at 5.4 um, M5 over the
-macros to reach their M4 supply pins. The slice's supply pins are its M6
-straps.
+The grid has M1 and M2 rails, M5 straps at 3.6 um and M6 straps at 5.4 um,
+M5 over the macros to reach their M4 supply pins. At 3.6 um each history
+macro (8.36 um wide) has its M4 supply bars crossed by two or three M5 straps
+of each rail; at 5.4 um a bar met only one, and the slice's static drop was
+over its 1.0% share. The slice's supply pins are its M6 straps.
 
 Top
 ~~~

@@ -130,4 +130,41 @@ figure is an estimate.
      - 0
      - 222,937
 
+   * - `second pass <2026-12-24-second-pass.rst>`_, func
+     - slice
+     - GDS, whole sign-off run (PASS)
+     - +3.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,887
+   * - `second pass <2026-12-24-second-pass.rst>`_, shift
+     - slice
+     - GDS, whole sign-off run (PASS)
+     - +2,685.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,887
+   * - `second pass <2026-12-24-second-pass.rst>`_, func
+     - top
+     - GDS, whole sign-off run (OPEN)
+     - +24.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 222,915
+   * - `second pass <2026-12-24-second-pass.rst>`_, shift
+     - top
+     - GDS, whole sign-off run (OPEN)
+     - +228.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 222,915
+
 Area is the design area that the flow reports (cells and macros), in um2.

@@ -19,61 +19,62 @@ block and APB band at the north end.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `3845d51`; after
-freeze an RTL change needs a reason from a report, a review or a failing test,
-written in its commit. Both levels are routed and streamed to GDS, the
-sign-off command has run whole at both levels, and flat timing, the target
-checks, scan shift through every chain, the four-state runs and equivalence
-all pass. Every open sign-off item is listed in `signoff/pending` with its
-figure.
+The slice `lme_slice` is **signed off**: its whole sign-off run ended SIGNOFF
+PASS. The engine `monviso_lme` is **not signed off**: its whole run ended
+SIGNOFF OPEN with two items in `signoff/pending`, the top's static drop and
+one DRC rule (a tool row). The RTL is frozen at commit `3845d51`; after freeze
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
-The figures below come from commit `c79c5ea` (flow, constraints and RTL; the
-later commits change only documents, the pending list and the top's sign-off
-settings), built once and recorded in `runs/2026-12-24-first-full-pass.rst`.
-A clean CI run of `c79c5ea` passed in 52 minutes. Timing rests on typical-only
-SRAM views with a 10% derate, so it is an estimate.
+The figures below come from commit `ffdd2e5` (flow, constraints and RTL; the
+later commits change only documents, the pending list and the project's own
+checks), built once and recorded in `runs/2026-12-24-second-pass.rst`; the
+signed-off figures of both levels are in `runs/signoff.csv`. A clean CI run of
+`ffdd2e5` passed. Timing rests on typical-only SRAM views with a 10% derate,
+so it is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +7.9 ps at SS, hold +11.3 ps at FF (sign-off); shift +2,688 ps | slice sign-off run |
-| core clock, top | 666.7 ps | setup +25.3 ps at SS, hold +10.2 ps at FF (flow, extracted); sign-off slack passes in both modes | top final timing, top sign-off run |
-| flat timing across both levels | must close | func setup +6.6 ps SS, hold +10.2 ps FF; shift +154.9 ps, hold +10.2 ps | `make flat-timing` |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps at SS, hold +10.9 ps at FF (sign-off); shift +2,685.6 ps (flow) | slice sign-off run |
+| core clock, top | 666.7 ps | setup +26.7 ps at SS, hold +9.3 ps at FF (sign-off, slices by their views); shift +228.6 ps (flow) | top sign-off run |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.6 ps FF; shift +228.6 ps, hold +9.6 ps | `make flat-timing` |
 | ingress rate | 32 bytes a cycle | 32.00 | engine bench, `test=workload` |
 | match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | slice bench, `test=latency` |
 | candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 61.8% placed, 62.4% routed | floorplan check |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | floorplan check |
 | top die | | 359.964 x 694.170 um, core 359.964 x 692.010 um | top final layout |
 | channels between slices | at most 10 um | 6.060 um | floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,854 routed | sign-off size |
-| spine cells | about 30,000 | 24,451 synthesized, 31,258 routed | top synthesis |
-| SLVT share | at most 28% a level | slice 18.5%, top 9.7% | target checks |
-| port registers against their mean | within 30 ps | slice 10.8 ps SS, top 8.1 ps SS | clock checks |
-| ingress and match ends (R5) | one mean arrival | 5.1 ps apart at SS | clock checks |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | sign-off size |
+| spine cells | about 30,000 | 24,429 synthesized, 30,847 routed | top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 9.4% | target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 7.4 ps SS | clock checks |
+| ingress and match ends (R5) | one mean arrival | 7.0 ps apart at SS | clock checks |
 | routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice VDD 0.99%, VSS 1.254% (miss); top not measured | slice sign-off run |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.56%, VSS 2.35% (miss) | sign-off runs |
+| power | | slice 254.87 mW, engine 1,044 mW | sign-off runs |
 | coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 18 of 20 | sign-off mutants |
 
-Closed in this pass: RTL freeze, the slice outline at 62%, port buffers, the
-top's clock tree with both ends balanced, routing and GDS of both levels, the
-slice views from its routed database (one corner a session), flat timing,
-the project's target, scan, four-state and equivalence checks, coverage and
-mutants in CI, and the flow through routing and equivalence in CI.
+Closed: RTL freeze, both levels routed and streamed to GDS, the slice's drop
+(M5 straps at 3.6 um), the GDS merge of the mirrored slices, the slice's
+whole sign-off run (PASS, recorded), the top's whole run with every check but
+two passing, flat timing and the project's target, scan, four-state and
+equivalence checks, and CI through routing and equivalence.
 
 Open:
 
-- the slice's static drop on VSS (1.254% against 1.0%); M5 straps at half the
-  pitch gave 0.55% in a trial build and are not yet in the flow;
-- the merged top GDS, which places the two mirrored slices at the wrong origin
-  (sign-off LVS `gds/cells`);
-- the top's power and drop, which did not run because its power settings named
-  the SRAMs (now the slices' measured power), and its structure allowances
-  (constant low tkeep, unread low APB address bits), both added after the run;
-- the top's DRC deck, which had not finished when this pass was closed;
-- `runs/signoff.csv` for the slice, and a whole run of each level with the
-  cleared pending list, so that the top's levels check has a passed slice run;
-- CI takes about 52 minutes against its 30-minute aim, mostly the two mutant
-  runs and the sign-off command's routed checks.
+- the top's static drop on VSS, 2.35% against its 2.0% share (VDD 1.56%),
+  worst inside the slices, far from the VSS bumps; a heavier M7 to M9 mesh or
+  another bump arrangement is not yet in the flow;
+- the top's DRC rule M4.S.2: 70 markers, all inside the SRAM macros nested in
+  the slice copies, which the top's deck reads without their LEF pins, while
+  the slice's own deck, with them, finds none. This is a tool row; the
+  project's `make nested-markers` check, which shows that every marker lies
+  inside such a macro, stands in for it;
+- the DRC deck checks a fifth of each die's windows, so the rest of either
+  layout is not checked by it;
+- CI took 52 minutes on an idle machine against its 30-minute aim, mostly the
+  two mutant runs and the sign-off command's routed checks.
 
 ## Documents
 
@@ -103,8 +104,8 @@ routed slice; and the proof that each level's last netlist equals its RTL.
 content of its inputs changes. `make signoff` builds everything, runs the whole
 sign-off command at the slice and then at the top, and then the project's own
 checks (`flat-timing`, `target-checks`, `scan-flush-slice`, `scan-flush-top`,
-`four-state`, `equiv-slice`, `equiv-top`). `build/` may be a link to a cache
-folder.
+`four-state`, `equiv-slice`, `equiv-top`), and after the top's run
+`nested-markers`. `build/` may be a link to a cache folder.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
