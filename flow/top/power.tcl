@@ -7,13 +7,15 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # The M8 and M9 mesh repeats every 5 um, VDD centred on 2.5 um and VSS on
 # 5 um, so that each bump of the 50 um grid has straps of its own rail under
-# its pad. M7 repeats every 10 um to leave room for the signals that cross the
-# slices there. The offsets of the straps count to their centre lines from the
-# core's corner.
+# its pad. M7 repeats every 5 um too: each slice takes its 255 mW through the
+# M6 to M7 crossings over it, and at 10 um the drop on VSS inside the slices
+# was 2.35%, over the top's 2.0% share. No top signal runs on M7 over the
+# slices; the spine's signals still route clean with these straps. The
+# offsets of the straps count to their centre lines from the core's corner.
 set core_south [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
 set mesh_pitch 5.0
 set mesh_width 1.5
-set m7_pitch 10.0
+set m7_pitch 5.0
 set m7_width 0.544
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
