@@ -65,11 +65,20 @@ $(SLICE)/route.inputs: $(SLICE)/cts.odb $(SLICE_ROUTE_FILES) FORCE
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call run,route,$(SLICE_PNR) flow/slice/route.tcl)
 
+# ECO on the routed database: supply vias that land beside the macros' signal pins
+SLICE_ECO_FILES := flow/slice/eco.tcl flow/common.tcl
+
+$(SLICE)/eco.inputs: $(SLICE)/route.odb $(SLICE_ECO_FILES) FORCE
+	$(call stamp,$(SLICE)/route.odb $(SLICE_ECO_FILES),$(TOOL_VERSIONS))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.inputs
+	$(call run,eco,$(SLICE_PNR) flow/slice/eco.tcl)
+
 # Final database, DEF, netlist and parasitics
 SLICE_FINAL_FILES := flow/slice/final.tcl flow/slice/port_buffers.tcl flow/slice/units.tcl flow/common.tcl
 
-$(SLICE)/final.inputs: $(SLICE)/route.odb $(SLICE_FINAL_FILES) FORCE
-	$(call stamp,$(SLICE)/route.odb $(SLICE_FINAL_FILES),$(TOOL_VERSIONS))
+$(SLICE)/final.inputs: $(SLICE)/eco.odb $(SLICE_FINAL_FILES) FORCE
+	$(call stamp,$(SLICE)/eco.odb $(SLICE_FINAL_FILES),$(TOOL_VERSIONS))
 
 $(SLICE)/final.def: $(SLICE)/final.inputs
 	$(call run,final,$(SLICE_PNR) flow/slice/final.tcl)
@@ -120,12 +129,13 @@ $(SLICE)/pictures/place.inputs: $(SLICE)/place.odb flow/picture.tcl flow/common.
 $(SLICE)/pictures/place.png: $(SLICE)/pictures/place.inputs
 	$(call run,picture,PICTURE_DEF=$(SLICE)/place.def PICTURE_PNG=$@ $(PICTURE))
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice picture-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice picture-slice
 synth-slice: $(SLICE)/synth/netlist.v
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/place.odb
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
+eco-slice: $(SLICE)/eco.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/pictures/final.png $(foreach mode,$(SLICE_MODES),$(SLICE)/reports/final_$(mode)_summary.rpt)
 abstract-slice: $(SLICE)/abstract/lme_slice.lef
 picture-slice: $(SLICE)/pictures/place.png

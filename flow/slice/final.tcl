@@ -8,7 +8,7 @@ file mkdir $reports
 set_thread_count $::env(PNR_THREADS)
 
 read_corner_views {slow fast}
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Layout checks
 detailed_route -check_only -output_drc $reports/final_drc.rpt
