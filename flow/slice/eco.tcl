@@ -2,10 +2,10 @@
 #
 # The macro grid joins the M5 straps to the macros' M4 supply bars wherever a
 # strap crosses a bar. Where a strap crosses a bar at the macros' pin edge,
-# the via's M4 landing comes within a few nanometres of a signal pin on the
-# same edge, and of the router's wire on that pin, under the 40 nm M4 spacing.
-# Such a via is removed; the bar keeps the vias of the other straps that cross
-# it. Signal routing is not touched, so the timing does not change.
+# the via's M4 landing comes within 33 to 52 nm of a signal pin on that edge,
+# on which the router's wire ends, and M4.S.2 asks for 40 nm. Such a via is
+# removed; the bar keeps the vias of the other straps that cross it. Signal
+# routing is not touched, so the timing does not change.
 
 source flow/common.tcl
 
