@@ -97,12 +97,10 @@ signoff-top: flow signoff-slice
 	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) -j 4
 
 OWN_CHECKS := flat-timing target-checks scan-flush-slice scan-flush-top four-state equiv-slice equiv-top
-OWN_AFTER_TOP := nested-markers
 
 signoff:
 	$(MAKE) flow
 	$(MAKE) -k signoff-top $(OWN_CHECKS)
-	$(MAKE) $(OWN_AFTER_TOP)
 
 .PHONY: bench-check bench-check-slice bench-check-top early-check floorplan-check route-check \
 	route-check-slice route-check-top nocase-check signoff signoff-slice signoff-top

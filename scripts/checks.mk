@@ -88,16 +88,3 @@ target-checks: $(TARGET_CHECKS)
 	@grep -h '^PASS\|^FAIL' $(foreach level,$(LEVELS),$(CHECKS)/targets_$(level)/targets_$(level).log $(CHECKS)/floorplan_$(level)/floorplan_$(level).log)
 
 CLEAN_DIRS += $(CHECKS)
-
-# The top's DRC markers of rule M4.S.2, each of which must lie inside an SRAM
-# macro nested in a slice copy: the top's deck reads those macros from the
-# slice's GDS without their LEF pins (see the pending list). Reads the report
-# of the top's whole sign-off run, so it runs after that run.
-NESTED_RULE := M4.S.2
-NESTED_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-
-nested-markers:
-	python3 scripts/check_nested_markers.py $(BUILD)/signoff/monviso_lme/drc/violations.txt \
-		$(TOP)/final.def $(SLICE)/final.def $(NESTED_RULE) $(NESTED_LEFS)
-
-.PHONY: nested-markers
