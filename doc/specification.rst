@@ -413,7 +413,7 @@ built to 20 ps of skew every port register stays within 30 ps of the common
 mean.
 
 The arrivals below come from the top's extracted timing in the run recorded
-in ``runs/2026-12-24-second-pass.rst`` (the project's clock check on the
+in ``runs/2026-12-24-third-pass.rst`` (the project's clock check on the
 final netlists with extracted parasitics).
 
 .. list-table:: Mean clock arrival at the top, extracted, ``func``
@@ -424,21 +424,21 @@ final netlists with extracted parasitics).
      - TT
      - FF
    * - all core registers
-     - 426.7
-     - 335.1
-     - 287.1
+     - 425.8
+     - 334.8
+     - 287.3
    * - ingress port registers (south)
-     - 424.6
-     - 333.5
-     - 285.9
+     - 426.2
+     - 335.8
+     - 288.7
    * - match port registers (north)
-     - 431.6
-     - 340.6
-     - 293.2
+     - 430.2
+     - 339.8
+     - 292.7
    * - slice registers against the mean
-     - -5.4 to -3.3
-     - -2.7 to -1.6
-     - -0.2 to +0.1
+     - -3.9 to -2.8
+     - -1.7 to -1.5
+     - -0.3 to +0.6
 
 Floorplan
 ---------
@@ -514,6 +514,15 @@ macro (8.36 um wide) has its M4 supply bars crossed by two or three M5 straps
 of each rail; at 5.4 um a bar met only one, and the slice's static drop was
 over its 1.0% share. The slice's supply pins are its M6 straps.
 
+Where an M5 strap crosses a macro's supply bars at the macro's pin edge, the
+M4 landing of its via comes within 33 to 52 nm of the macro's M4 signal pins,
+on which the router's wires end; the rule M4.S.2 asks for 40 nm. An ECO stage
+on the routed slice removes every supply via whose M4 landing lies within 60
+nm of a macro's signal pin (the rule and 20 nm to spare): 126 vias on the bank
+0 and 4 history macros and the bank 1 and 5 needle macros, 84 of them under 40
+nm. Each of those bars keeps at least two vias to the other straps that cross
+it. The signal routing, the netlist and the slice's views are unchanged.
+
 Top
 ~~~
 
@@ -526,8 +535,10 @@ obstruction, which leaves the spine 29.855 um wide. The south band
 ``core_rst_n`` pins; the north band (14.214 um) holds the merge, the register
 block, and the ``m_axis``, APB and scan pins. Top
 signals route up to M7 and cross the slices on M7 only. The mesh has M7 straps
-(0.544 um at 10 um) and M8 and M9 straps (1.5 um at 5 um), joined to the
-slices' M6 straps through M7. For static drop, VDD bumps stand at (25 + 50i,
+(0.544 um at 5 um) and M8 and M9 straps (1.5 um at 5 um), joined to the
+slices' M6 straps through M7. Each slice draws about 255 mW through the M6 to
+M7 crossings over it; with M7 at 10 um the drop on VSS inside the slices was
+over the top's share. For static drop, VDD bumps stand at (25 + 50i,
 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. The 3% limit is shared
 as 2.0% at the top and 1.0% in the slice, 14 mV and 7 mV of 0.7 V at the
 typical corner.

@@ -165,6 +165,10 @@ deck takes these macros as their LEF pins, in which the bar covers the
 landing, and found no M4.S.2 marker; the top's deck reads them from the
 slice's GDS as empty cells. The row stands as a tool row in the pending list.
 
+The third pass (``runs/2026-12-24-third-pass.rst``) found this reading wrong:
+the markers were a spacing fault of the slice's supply vias beside the macro
+pins, mended there by an ECO stage.
+
 Top static drop
 ---------------
 

@@ -167,4 +167,41 @@ figure is an estimate.
      - 0
      - 222,915
 
+   * - `third pass <2026-12-24-third-pass.rst>`_, func
+     - slice
+     - GDS, whole sign-off run (PASS)
+     - +3.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,887
+   * - `third pass <2026-12-24-third-pass.rst>`_, shift
+     - slice
+     - GDS, whole sign-off run (PASS)
+     - +2,685.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,887
+   * - `third pass <2026-12-24-third-pass.rst>`_, func
+     - top
+     - GDS, whole sign-off run (PASS)
+     - +11.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 222,925
+   * - `third pass <2026-12-24-third-pass.rst>`_, shift
+     - top
+     - GDS, whole sign-off run (PASS)
+     - +217.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 222,925
+
 Area is the design area that the flow reports (cells and macros), in um2.

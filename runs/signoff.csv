@@ -15,16 +15,16 @@ lme_slice,synth_cells,79770
 lme_slice,timed_endpoints,68164
 lme_slice,wire_length_um,800359
 monviso_lme,bench_bytes_per_cycle,32
-monviso_lme,cell_area_um2,4991.54
+monviso_lme,cell_area_um2,5000.75
 monviso_lme,core_area_um2,249099
 monviso_lme,die_area_um2,249876
 monviso_lme,excepted_endpoints,640
 monviso_lme,exceptions,14
-monviso_lme,hold_slack_ns,0.009334
+monviso_lme,hold_slack_ns,0.005517
 monviso_lme,max_delays_ns,0.6667
 monviso_lme,period_ns,0.6667
-monviso_lme,power_mw,1043.97
-monviso_lme,setup_slack_ns,0.026691
+monviso_lme,power_mw,1043.8
+monviso_lme,setup_slack_ns,0.010733
 monviso_lme,synth_cells,24429
 monviso_lme,timed_endpoints,31276
-monviso_lme,wire_length_um,337820
+monviso_lme,wire_length_um,340941

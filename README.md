@@ -19,60 +19,53 @@ block and APB band at the north end.
 
 ## Status
 
-The slice `lme_slice` is **signed off**: its whole sign-off run ended SIGNOFF
-PASS. The engine `monviso_lme` is **not signed off**: its whole run ended
-SIGNOFF OPEN with two items in `signoff/pending`, the top's static drop and
-one DRC rule (a tool row). The RTL is frozen at commit `3845d51`; after freeze
-an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+Both levels are **signed off**: the whole sign-off run of the slice
+`lme_slice` and then that of the engine `monviso_lme`, with the slice's
+views, each ended SIGNOFF PASS, and `signoff/pending` is empty. The RTL is
+frozen at commit `3845d51`; after freeze an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
-The figures below come from commit `ffdd2e5` (flow, constraints and RTL; the
-later commits change only documents, the pending list and the project's own
-checks), built once and recorded in `runs/2026-12-24-second-pass.rst`; the
-signed-off figures of both levels are in `runs/signoff.csv`. A clean CI run of
-`ffdd2e5` passed. Timing rests on typical-only SRAM views with a 10% derate,
-so it is an estimate.
+The figures below come from commit `f553a92` (flow and constraints of
+`08e345b`; later commits change only comments, documents and the project's
+own checks), built once and recorded in `runs/2026-12-24-third-pass.rst`;
+the signed-off figures of both levels are in `runs/signoff.csv`.
+Timing rests on typical-only SRAM views with a 10% derate, so it is an
+estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps at SS, hold +10.9 ps at FF (sign-off); shift +2,685.6 ps (flow) | slice sign-off run |
-| core clock, top | 666.7 ps | setup +26.7 ps at SS, hold +9.3 ps at FF (sign-off, slices by their views); shift +228.6 ps (flow) | top sign-off run |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.6 ps FF; shift +228.6 ps, hold +9.6 ps | `make flat-timing` |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps at SS, hold +10.9 ps at FF (sign-off); shift +2,711.7 ps (sign-off) | slice sign-off run |
+| core clock, top | 666.7 ps | setup +10.7 ps at SS, hold +5.5 ps at FF (sign-off, slices by their views); shift +227.7 ps (sign-off) | top sign-off run |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps, hold +9.2 ps | `make flat-timing` |
 | ingress rate | 32 bytes a cycle | 32.00 | engine bench, `test=workload` |
 | match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | slice bench, `test=latency` |
 | candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | slice bench |
 | slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | floorplan check |
-| top die | | 359.964 x 694.170 um, core 359.964 x 692.010 um | top final layout |
+| top die | | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | top final layout |
 | channels between slices | at most 10 um | 6.060 um | floorplan check |
 | slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | sign-off size |
-| spine cells | about 30,000 | 24,429 synthesized, 30,847 routed | top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 9.4% | target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 7.4 ps SS | clock checks |
-| ingress and match ends (R5) | one mean arrival | 7.0 ps apart at SS | clock checks |
+| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | clock checks |
+| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | clock checks |
 | routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.56%, VSS 2.35% (miss) | sign-off runs |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | sign-off runs |
 | power | | slice 254.87 mW, engine 1,044 mW | sign-off runs |
 | coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 18 of 20 | sign-off mutants |
 
 Closed: RTL freeze, both levels routed and streamed to GDS, the slice's drop
-(M5 straps at 3.6 um), the GDS merge of the mirrored slices, the slice's
-whole sign-off run (PASS, recorded), the top's whole run with every check but
-two passing, flat timing and the project's target, scan, four-state and
-equivalence checks, and CI through routing and equivalence.
+(M5 straps at 3.6 um), the top's drop (M7 straps at 5 um), the supply vias
+beside the SRAM pins (an ECO stage on the routed slice), the GDS merge of the
+mirrored slices, the whole sign-off runs of both levels (PASS, recorded),
+flat timing and the project's target, scan, four-state and equivalence
+checks, and CI through routing and equivalence.
 
 Open:
 
-- the top's static drop on VSS, 2.35% against its 2.0% share (VDD 1.56%),
-  worst inside the slices, far from the VSS bumps; a heavier M7 to M9 mesh or
-  another bump arrangement is not yet in the flow;
-- the top's DRC rule M4.S.2: 70 markers, all inside the SRAM macros nested in
-  the slice copies, which the top's deck reads without their LEF pins, while
-  the slice's own deck, with them, finds none. This is a tool row; the
-  project's `make nested-markers` check, which shows that every marker lies
-  inside such a macro, stands in for it;
-- the DRC deck checks a fifth of each die's windows, so the rest of either
-  layout is not checked by it;
+- the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
+  504 of 2520 at the top), so the rest of either layout is not checked by it;
+- every timing figure rests on the SRAMs' typical-only views;
 - CI took 52 minutes on an idle machine against its 30-minute aim, mostly the
   two mutant runs and the sign-off command's routed checks.
 
@@ -104,8 +97,8 @@ routed slice; and the proof that each level's last netlist equals its RTL.
 content of its inputs changes. `make signoff` builds everything, runs the whole
 sign-off command at the slice and then at the top, and then the project's own
 checks (`flat-timing`, `target-checks`, `scan-flush-slice`, `scan-flush-top`,
-`four-state`, `equiv-slice`, `equiv-top`), and after the top's run
-`nested-markers`. `build/` may be a link to a cache folder.
+`four-state`, `equiv-slice`, `equiv-top`). `build/` may be a link to a cache
+folder.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
