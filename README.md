@@ -28,7 +28,8 @@ report, a review or a failing test, written in its commit.
 The figures below come from commit `f553a92` (flow and constraints of
 `08e345b`; later commits change only comments, documents and the project's
 own checks), built once and recorded in `runs/2026-12-24-third-pass.rst`;
-the signed-off figures of both levels are in `runs/signoff.csv`.
+the signed-off figures of both levels are in `runs/signoff.csv`. A clean CI
+run of `f5c7bd5` passed.
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
@@ -66,8 +67,9 @@ Open:
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top), so the rest of either layout is not checked by it;
 - every timing figure rests on the SRAMs' typical-only views;
-- CI took 52 minutes on an idle machine against its 30-minute aim, mostly the
-  two mutant runs and the sign-off command's routed checks.
+- CI took 40 minutes on an idle machine (the run of `f5c7bd5`) against its
+  30-minute aim, mostly the two mutant runs and the sign-off command's routed
+  checks.
 
 ## Documents
 
