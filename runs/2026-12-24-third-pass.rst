@@ -137,6 +137,17 @@ The top's hold at FF, +5.5 ps at sign-off, is 3.6 ps under the flow's +9.1 ps
 and the flat timing's +9.2 ps; the sign-off command times the slices by their
 views, not flat.
 
+Other draws of the DRC windows
+------------------------------
+
+The deck runs on a fifth of each die's windows, drawn by a seed. After the
+whole runs, the slice's DRC was run alone with three other draws (``--only drc
+--seed 2``, ``3`` and ``4``, 113 of 561 windows each): all three passed, with
+69,898, 72,180 and 69,117 markers in the rules that stock blocks break too,
+against 70,846 in the whole run, so each draw took other windows. The draws
+may overlap, and the windows that none of them took were not checked.
+A second draw at the top (``--only drc --seed 2 -j 6``, 83 minutes, 504 of 2520 windows) passed too, with 839,932 markers in the rules that stock blocks break too, against 833,877 in the whole run.
+
 Figures
 -------
 

@@ -65,7 +65,8 @@ checks, and CI through routing and equivalence.
 Open:
 
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
-  504 of 2520 at the top), so the rest of either layout is not checked by it;
+  504 of 2520 at the top); three other draws of the slice's windows and one
+  of the top's passed, but the windows that no draw took are not checked;
 - every timing figure rests on the SRAMs' typical-only views;
 - CI took 40 minutes on an idle machine (the run of `f5c7bd5`) against its
   30-minute aim, mostly the two mutant runs and the sign-off command's routed
