@@ -35,6 +35,9 @@ CLEAN_DIRS :=
 include flow/slice.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 flow: $(FLOW_TARGETS)
 

@@ -229,15 +229,10 @@ ceil((o + L)/8) history words and ceil(L/8) needle words, one of each a cycle,
 and compares eight bytes a cycle. It completes at its first mismatching word.
 A word that is not yet written is waited for, within the rules above.
 
-The ``nocase`` flag of a job is registered in the bank's compare and kept
-through synthesis and layout, for the later case-insensitive change. That
-change is to test for an ASCII letter on the history byte, which reaches the
-compare about 165 ps before the aligned needle byte at the slow corner, and to
-ignore only bit 5 where the history byte is a letter. Folding both bytes gives
-the same result, since fold(n) = fold(s) exactly when n = s, or when n XOR s
-is 0x20 and s is a letter, and the needle's path keeps its depth. The
-needle-read to compare path has about 8 ps of setup slack in the routed slice,
-so no gate may be added on it.
+The ``nocase`` flag of a job is registered in the bank's compare beside the
+byte mask, one cycle ahead of the words that it applies to. The frozen build
+keeps the register and reads nothing from it. The case-insensitive compare
+below is built as an ECO on the frozen slice.
 
 Slice pipeline
 ~~~~~~~~~~~~~~
@@ -542,3 +537,42 @@ over the top's share. For static drop, VDD bumps stand at (25 + 50i,
 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. The 3% limit is shared
 as 2.0% at the top and 1.0% in the slice, 14 mV and 7 mV of 0.7 V at the
 typical corner.
+
+Case-insensitive compare
+------------------------
+
+A descriptor with ``nocase`` set asks for a match that ignores the case of
+ASCII letters. The change is confined to the compare of each verify bank, and
+it is built as an ECO on the frozen slice: the outline, pins, macro places and
+clock tree stay as frozen, and the RTL change stands as a patch on the frozen
+RTL.
+
+Function
+~~~~~~~~
+
+With ``nocase`` set, a needle byte n and a stream byte s compare equal when
+n = s, or when one of them is an upper-case letter (``8'h41`` to ``8'h5a``)
+and the other is the same letter in lower case (``8'h61`` to ``8'h7a``). No
+other byte folds. The pairs that differ only in bit 5 but are not letters,
+``8'h40`` and ``8'h60``, ``8'h5b`` to ``8'h5f`` against ``8'h7b`` to
+``8'h7f``, and every pair at or above ``8'h80``, still compare exactly. Masked
+bytes are ignored as before. With ``nocase`` clear the compare is exactly the
+frozen one.
+
+The rule is the same as folding both bytes to lower case and comparing the
+results, since fold(n) = fold(s) exactly when n = s, or when n XOR s is
+``8'h20`` and s is a letter (a byte that differs from a letter only in bit 5
+is the same letter in the other case). The compare therefore tests for a
+letter on the history byte alone and, where it finds one, ignores bit 5 of
+that byte. The history byte reaches the compare about 165 ps before the
+aligned needle byte at the slow corner, so the letter test stays off the
+needle's path.
+
+The filter and the hash need no change. The driver loads the mask bits of a
+``nocase`` needle's prefix for both cases of each letter, so that every case
+pattern of the prefix hits its bucket, and the hash already folds letters, so
+that every case pattern of the prefix gives the same table index. A match of
+a ``nocase`` needle is then reported exactly where the folded needle equals
+the folded stream, with the usual prefix and table conditions. A needle
+without ``nocase`` whose masks are loaded for both cases still matches only
+its own case, because its compare is exact.
