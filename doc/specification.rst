@@ -554,10 +554,16 @@ With ``nocase`` set, a needle byte n and a stream byte s compare equal when
 n = s, or when one of them is an upper-case letter (``8'h41`` to ``8'h5a``)
 and the other is the same letter in lower case (``8'h61`` to ``8'h7a``). No
 other byte folds. The pairs that differ only in bit 5 but are not letters,
-``8'h40`` and ``8'h60``, ``8'h5b`` to ``8'h5f`` against ``8'h7b`` to
-``8'h7f``, and every pair at or above ``8'h80``, still compare exactly. Masked
-bytes are ignored as before. With ``nocase`` clear the compare is exactly the
-frozen one.
+``8'h00`` to ``8'h1f`` against ``8'h20`` to ``8'h3f``, ``8'h40`` and
+``8'h60``, ``8'h5b`` to ``8'h5f`` against ``8'h7b`` to ``8'h7f``, and every
+pair at or above ``8'h80``, still compare exactly. Masked bytes are ignored as
+before. With ``nocase`` clear the compare is exactly the frozen one.
+
+``nocase`` is bit 9 of a descriptor in the candidate table (the interface
+document gives the format). The frozen slice already carries it to every bank:
+it travels in the candidate (``cand_t``), the queue entry and the job
+(``job_t``), and it is registered in each bank's compare beside the byte mask,
+where it holds for every word of the job. The ECO adds no register.
 
 The rule is the same as folding both bytes to lower case and comparing the
 results, since fold(n) = fold(s) exactly when n = s, or when n XOR s is
