@@ -42,7 +42,7 @@ index f1cd359..a155649 100644
      endfunction
  
 diff --git a/rtl/verify_compare.sv b/rtl/verify_compare.sv
-index df2c34d..363e693 100644
+index df2c34d..5429fa7 100644
 --- a/rtl/verify_compare.sv
 +++ b/rtl/verify_compare.sv
 @@ -1,4 +1,7 @@
@@ -54,7 +54,7 @@ index df2c34d..363e693 100644
  module verify_compare (
    input  logic        core_clk,
    input  logic [7:0]  issue_mask,
-@@ -11,23 +14,41 @@ module verify_compare (
+@@ -11,23 +14,50 @@ module verify_compare (
    // Mask and flag of the word read this cycle, beside the data that the macros return next cycle
    logic [7:0] mask;
  
@@ -70,6 +70,7 @@ index df2c34d..363e693 100644
      nocase <= issue_nocase;
    end
  
+-  // Byte compare
 +  // Letter test on the stream
 +  logic [63:0] stream_lower;
 +  logic [7:0] stream_letter;
@@ -81,23 +82,33 @@ index df2c34d..363e693 100644
 +    end
 +  end
 +
-+  // Bits that take part in the compare
-+  logic [63:0] care;
++  // Needle values of bit 5 that match, where a letter of the stream takes both
++  logic [7:0] fold;
++  logic [7:0] bit5_one_matches;
++  logic [7:0] bit5_zero_matches;
 +
 +  always_comb begin
-+    for (int i = 0; i < 8; i++)
-+      care[8*i +: 8] = {2'b11, !(nocase && stream_letter[i]), 5'b11111};
++    for (int i = 0; i < 8; i++) begin
++      fold[i] = nocase && stream_letter[i];
++      bit5_one_matches[i] = stream[8*i + 5] || fold[i];
++      bit5_zero_matches[i] = !stream[8*i + 5] || fold[i];
++    end
 +  end
 +
-   // Byte compare
++  // Byte compare. Needle bit 5 selects between values taken from the stream, so that the
++  // needle still passes a single gate ahead of the reduction, as in the exact compare.
 +  logic [63:0] difference;
++  logic [7:0] bit5_equal;
    logic [7:0] byte_equal;
  
    always_comb begin
-+    difference = (needle ^ stream) & care;
-     for (int i = 0; i < 8; i++)
+-    for (int i = 0; i < 8; i++)
 -      byte_equal[i] = !mask[i] || (needle[8*i +: 8] == stream[8*i +: 8]);
-+      byte_equal[i] = !mask[i] || difference[8*i +: 8] == 8'h00;
++    difference = needle ^ stream;
++    for (int i = 0; i < 8; i++) begin
++      bit5_equal[i] = needle[8*i + 5] ? bit5_one_matches[i] : bit5_zero_matches[i];
++      byte_equal[i] = !mask[i] || ((difference[8*i +: 8] & 8'hdf) == 8'h00 && bit5_equal[i]);
++    end
    end
  
    assign equal = &byte_equal;
