@@ -200,9 +200,12 @@ A needle is 1 to 64 bytes. It belongs to one of 16 buckets. Bucket b has a
 prefix length P(b) from 1 to 8, which must be no longer than any needle of the
 bucket. The engine reports a match of a needle when its bytes stand in one
 stream, byte for byte, and when the table content leads the hashes of its prefix
-to a descriptor of that needle, as the driver arranges. The frozen design
-compares bytes exactly. The ``nocase`` flag of a descriptor is carried to the
-compare and ignored there.
+to a descriptor of that needle, as the driver arranges. The ``nocase`` flag of
+a descriptor is where the two builds of the slice differ. The frozen build
+carries the flag to the compare and ignores it there, so every needle is
+compared exactly. The ECO build compares a needle with ``nocase`` set without
+regard to the case of ASCII letters, as described under Case-insensitive
+needles below.
 
 Prefix masks
 ~~~~~~~~~~~~
@@ -247,7 +250,7 @@ bits 31 to 0 and descriptor 1 in bits 63 to 32.
    * - 15:10
      - length minus 1 (1 to 64 bytes)
    * - 9
-     - ``nocase``, reserved, ignored by the frozen design
+     - ``nocase``: 1 folds letters in the ECO build, ignored by the frozen build
    * - 8:0
      - needle id
 
@@ -271,6 +274,38 @@ starts at position s = e - P(b) + 1. It matches when the L stream bytes from s
 equal the needle's bytes and all lie in the candidate's stream. A needle that
 would run past its stream's end never matches, even if the next stream happens
 to continue it.
+
+Case-insensitive needles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO build, a candidate whose descriptor has ``nocase`` set compares each
+needle byte n with its stream byte s by this rule:
+
+- n and s are equal when n = s.
+- With ``nocase`` set they are also equal when one of them is in ``8'h41`` to
+  ``8'h5a`` and the other is that value plus ``8'h20`` (``8'h61`` to
+  ``8'h7a``), which is the same letter in the other case.
+- No other pair folds. ``8'h40`` against ``8'h60``, ``8'h5b`` to ``8'h5f``
+  against ``8'h7b`` to ``8'h7f``, and every byte at or above ``8'h80`` compare
+  exactly.
+
+Bytes of a word that are not part of the needle are not compared, whatever the
+flag. A candidate with ``nocase`` clear is compared exactly in both builds.
+For example, a ``nocase`` needle "Error" matches "error", "ERROR" and "eRrOr"
+in the ECO build, but never "Err0r", and in the frozen build it matches only
+"Error".
+
+The prefix filter and the hash see the stream as it is, so the driver must let
+every case pattern of the prefix reach the descriptor. It sets the mask bits of
+both cases of each letter in the prefix. For a ``nocase`` needle "Ab..." in
+bucket 3 with P(3) = 2, that is bit 24 of entries ``8'h62`` and ``8'h42`` and
+bit 25 of entries ``8'h41`` and ``8'h61``. The hash folds letters already, so
+every case pattern of the prefix gives the same candidate index and no further
+entry is needed. A match of a ``nocase`` needle is then reported where every
+needle byte equals its stream byte by the rule above, with the usual
+prefix and table conditions. A needle without ``nocase`` whose masks happen to
+hold both cases still matches only in its own case, because its compare is
+exact.
 
 Slices and enables
 ------------------
