@@ -19,6 +19,20 @@ index 3c9d4ed..8e54518 100644
      ]
    },
    "spec": "doc/specification.rst",
+diff --git a/designs/monviso_lme.json b/designs/monviso_lme.json
+index 18f89f7..9ac4c02 100644
+--- a/designs/monviso_lme.json
++++ b/designs/monviso_lme.json
+@@ -54,7 +54,8 @@
+       "+test=resets",
+       "+test=crossings",
+       "+test=random +seed=1",
+-      "+test=banks"
++      "+test=banks",
++      "+test=nocase"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/tb/lme_slice_tb.sv b/tb/lme_slice_tb.sv
 index a11dc5f..6f7d923 100644
 --- a/tb/lme_slice_tb.sv
@@ -728,3 +742,81 @@ index 0adaf12..cec8b5d 100644
 +  endfunction
 +
  endpackage
+diff --git a/tb/monviso_lme_tb.sv b/tb/monviso_lme_tb.sv
+index dcf074c..a7110da 100644
+--- a/tb/monviso_lme_tb.sv
++++ b/tb/monviso_lme_tb.sv
+@@ -1594,6 +1594,65 @@ module monviso_lme_tb;
+     ready_percent = 100;
+   endtask
+ 
++  // Case-insensitive needles in all four slices: twins with and without nocase, the bytes at the
++  // edges of the letter ranges against their bit-5 partners in every bank and lane, every other
++  // byte that is not a letter against its partner, then all of them in random case patterns side
++  // by side with gaps and m_axis backpressure
++  task automatic run_nocase();
++    lme_needle twins[$];
++    lme_needle partners[$];
++    int lengths[$];
++    int offsets[$];
++    int length;
++    longint folded;
++    lengths = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 24, 31, 33, 48, 63, 64};
++    for (int n = 0; n < 8; n++)
++      offsets.push_back(n);
++    place_all(twin_needles(driver, random, lengths, twins));
++    place_all(boundary_needles(driver, random, partners));
++    place_all(partner_needles(driver, random, partners));
++    load_tables(driver);
++    set_enables(4'hf);
++    for (int k = 0; k < SLICES; k++) begin
++      scoreboard[k].caseless = 1;
++      scoreboard[k].plan_from_here();
++      twin_traffic(lanes[k], scoreboard[k], random, twins, offsets);
++      foreach (partners[n])
++        partner_traffic(lanes[k], scoreboard[k], random, partners[n],
++                        n < num_banks ? offsets : '{(n + k) % 8, (n + k + 4) % 8});
++    end
++    gap_percent = 10;
++    ready_percent = 70;
++    drain(60000);
++
++    folded = 0;
++    for (int k = 0; k < SLICES; k++) begin
++      folded += scoreboard[k].folded_matches;
++      $display("slice %0d: %0d planned records checked, %0d matches only a caseless compare gives", k,
++               scoreboard[k].plans_checked, scoreboard[k].folded_matches);
++      for (int n = 0; n < 15; n++) begin
++        length = random.chance(10) ? 0 : random.range(1, random.chance(20) ? 500 : 150);
++        lanes[k].add_bytes(mixed_stream(driver, random, length, "abcdeABCDE@`[{ xyz"), 1, random.chance(30));
++        if (random.chance(20))
++          lanes[k].add_empty(random.range(1, 6));
++      end
++    end
++    streaming = 1;
++    for (int phase = 0; phase < 3; phase++) begin
++      ready_percent = phase == 0 ? 100 : (phase == 1 ? 40 : 0);
++      repeat (500) @(posedge core_clk);
++    end
++    ready_percent = 80;
++    drain(40000);
++    ready_percent = 100;
++    gap_percent = 0;
++    for (int k = 0; k < SLICES; k++)
++      folded -= scoreboard[k].folded_matches;
++    $display("%0d matches side by side only a caseless compare gives", -folded);
++    if (-folded < 40)
++      fail($sformatf("only %0d matches side by side needed the caseless compare", -folded));
++  endtask
++
+   // Watchdog
+   initial begin
+     #(period_ns * 600000.0);
+@@ -1632,6 +1691,7 @@ module monviso_lme_tb;
+       "crossings": run_crossings();
+       "random": run_random();
+       "banks": run_banks();
++      "nocase": run_nocase();
+       default: fail($sformatf("no test named %s", test));
+     endcase
+     finish_checks("at the end");
