@@ -34,7 +34,7 @@ index 18f89f7..9ac4c02 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/lme_slice_tb.sv b/tb/lme_slice_tb.sv
-index a11dc5f..6f7d923 100644
+index a11dc5f..ba8e34a 100644
 --- a/tb/lme_slice_tb.sv
 +++ b/tb/lme_slice_tb.sv
 @@ -817,6 +817,80 @@ module lme_slice_tb;
@@ -65,7 +65,7 @@ index a11dc5f..6f7d923 100644
 +    scoreboard.plan_from_here();
 +    twin_traffic(lane, scoreboard, random, twins, offsets);
 +    foreach (partners[n])
-+      partner_traffic(lane, scoreboard, random, partners[n], n < NUM_BANKS ? offsets : '{n % 8, (n + 3) % 8});
++      partner_traffic(lane, scoreboard, random, partners[n], n < NUM_BANKS ? offsets : '{n % 8, (n + 3) % 8}, n < NUM_BANKS);
 +    drain(40000);
 +    $display("%0d planned records checked, %0d matches only a caseless compare gives", scoreboard.plans_checked,
 +             scoreboard.folded_matches);
@@ -172,7 +172,7 @@ index a11dc5f..6f7d923 100644
      drain(20000);
      check_counts();
 diff --git a/tb/lme_tb_pkg.sv b/tb/lme_tb_pkg.sv
-index 0adaf12..cec8b5d 100644
+index 0adaf12..2f10376 100644
 --- a/tb/lme_tb_pkg.sv
 +++ b/tb/lme_tb_pkg.sv
 @@ -2,6 +2,7 @@
@@ -429,7 +429,7 @@ index 0adaf12..cec8b5d 100644
      endfunction
    endclass
  
-@@ -839,4 +1023,312 @@ package lme_tb_pkg;
+@@ -839,4 +1023,323 @@ package lme_tb_pkg;
      return bytes;
    endfunction
  
@@ -611,9 +611,10 @@ index 0adaf12..cec8b5d 100644
 +  endfunction
 +
 +  // With every letter in the other case the needle matches. Each byte that is not a letter, met by
-+  // the byte that differs from it only in bit 5, stops the match.
++  // the byte that differs from it only in bit 5, stops the match. With bit flips, tail byte k met
++  // with bit k flipped stops it too, for every bit but 5.
 +  function automatic void partner_traffic(lme_lane lane, lme_checker scoreboard, lme_random random, lme_needle needle,
-+                                          int offsets[$]);
++                                          int offsets[$], bit bit_flips = 0);
 +    byte_queue_t text;
 +    byte_queue_t seen;
 +    planned_t items[$];
@@ -630,6 +631,16 @@ index 0adaf12..cec8b5d 100644
 +          continue;
 +        seen = recase(text, SWAPPED_CASE, random);
 +        seen[i] = text[i] ^ 8'h20;
++        items.delete();
++        items.push_back(planned(needle.id, offsets[o] + length - 1, 0));
++        planned_stream(lane, scoreboard, chain(chain(quiet_bytes(random, offsets[o]), seen), quiet_bytes(random, 3)),
++                       items);
++      end
++      for (int k = 0; k < 8 && bit_flips; k++) begin
++        if (k == 5)
++          continue;
++        seen = text;
++        seen[2 + k] ^= 8'(1 << k);
 +        items.delete();
 +        items.push_back(planned(needle.id, offsets[o] + length - 1, 0));
 +        planned_stream(lane, scoreboard, chain(chain(quiet_bytes(random, offsets[o]), seen), quiet_bytes(random, 3)),
@@ -743,7 +754,7 @@ index 0adaf12..cec8b5d 100644
 +
  endpackage
 diff --git a/tb/monviso_lme_tb.sv b/tb/monviso_lme_tb.sv
-index dcf074c..a7110da 100644
+index dcf074c..223a169 100644
 --- a/tb/monviso_lme_tb.sv
 +++ b/tb/monviso_lme_tb.sv
 @@ -1594,6 +1594,65 @@ module monviso_lme_tb;
@@ -775,7 +786,7 @@ index dcf074c..a7110da 100644
 +      twin_traffic(lanes[k], scoreboard[k], random, twins, offsets);
 +      foreach (partners[n])
 +        partner_traffic(lanes[k], scoreboard[k], random, partners[n],
-+                        n < num_banks ? offsets : '{(n + k) % 8, (n + k + 4) % 8});
++                        n < num_banks ? offsets : '{(n + k) % 8, (n + k + 4) % 8}, n < num_banks);
 +    end
 +    gap_percent = 10;
 +    ready_percent = 70;
