@@ -87,4 +87,44 @@ target-checks: $(TARGET_CHECKS)
 	@cat $(foreach check,$(CLOCK_CHECKS),$(check:passed=clocks.rpt) $(check:passed=summary.rpt))
 	@grep -h '^PASS\|^FAIL' $(foreach level,$(LEVELS),$(CHECKS)/targets_$(level)/targets_$(level).log $(CHECKS)/floorplan_$(level)/floorplan_$(level).log)
 
+# Worst paths by class at each level and in flat timing, with the bank
+# compare paths, one session for each view and corner (VIEW_CORNER). The
+# PATHS_ variables point at another build, such as the ECO slice's.
+PATHS_BUILD ?= $(BUILD)
+PATHS_SLICE ?= lme_slice
+PATHS_TOP ?= monviso_lme
+PATHS_OUT ?= $(CHECKS)/paths/$(PATHS_SLICE)
+PATHS_SLICE_DIR := $(PATHS_BUILD)/$(PATHS_SLICE)
+PATHS_TOP_DIR := $(PATHS_BUILD)/$(PATHS_TOP)
+PATHS_FILES := scripts/path_report.tcl flow/common.tcl
+PATHS_SLICE_INPUTS := $(PATHS_SLICE_DIR)/final.odb $(PATHS_SLICE_DIR)/final.spef sdc/lme_slice.func.sdc
+PATHS_TOP_INPUTS := $(PATHS_TOP_DIR)/final.odb $(PATHS_TOP_DIR)/final.spef $(PATHS_SLICE_DIR)/abstract/lme_slice.lef \
+	$(PATHS_SLICE_DIR)/abstract/lme_slice_slow.lib $(PATHS_SLICE_DIR)/abstract/lme_slice_fast.lib \
+	flow/top/views.tcl sdc/monviso_lme.func.sdc
+PATHS_FLAT_INPUTS := $(PATHS_SLICE_DIR)/final.v $(PATHS_SLICE_DIR)/final.spef $(PATHS_TOP_DIR)/final.v \
+	$(PATHS_TOP_DIR)/final.spef scripts/flat_design.tcl sdc/monviso_lme.func.sdc
+
+$(PATHS_OUT)/slice_%/inputs: $(PATHS_SLICE_INPUTS) $(PATHS_FILES) FORCE
+	$(call stamp,$(PATHS_SLICE_INPUTS) $(PATHS_FILES),$(TOOL_VERSIONS))
+
+$(PATHS_OUT)/top_%/inputs: $(PATHS_TOP_INPUTS) $(PATHS_FILES) FORCE
+	$(call stamp,$(PATHS_TOP_INPUTS) $(PATHS_FILES),$(TOOL_VERSIONS))
+
+$(PATHS_OUT)/flat_%/inputs: $(PATHS_FLAT_INPUTS) $(PATHS_FILES) FORCE
+	$(call stamp,$(PATHS_FLAT_INPUTS) $(PATHS_FILES),$(TOOL_VERSIONS))
+
+$(PATHS_OUT)/%/passed: $(PATHS_OUT)/%/inputs
+	$(call run,paths_$*,PATHS_VIEW=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+		PATHS_BUILD=$(PATHS_BUILD) PATHS_SLICE=$(PATHS_SLICE) PATHS_TOP=$(PATHS_TOP) PATHS_OUT=$(@D) \
+		$(PNR) scripts/path_report.tcl)
+	@touch $@
+
+PATH_REPORTS := $(foreach view,slice top flat,$(foreach corner,slow fast,$(PATHS_OUT)/$(view)_$(corner)/passed))
+
+.SECONDARY: $(PATH_REPORTS:passed=inputs)
+
+.PHONY: path-reports
+path-reports: $(PATH_REPORTS)
+	@cat $(PATH_REPORTS:passed=*_worst.rpt) $(PATHS_OUT)/slice_slow/compare.rpt $(PATHS_OUT)/flat_slow/compare.rpt
+
 CLEAN_DIRS += $(CHECKS)
