@@ -282,11 +282,26 @@ Rates as built
 
 Each candidate macro looks up the oldest pair that needs it, from a request
 queue of its own, and a reorder buffer of 32 slots puts the results back in
-stream order. The gap between the two macros drifts like a random walk on
-random indices, so any bounded buffer loses some rate. The slice bench gives
-1.92 candidates a cycle on random indices (1.90 to 1.93 over eight seeds) and
-2.00 on indices that alternate between the macros. A buffer of 64 slots would
-give 1.93, with the queue then the limit.
+stream order. The slice bench gives 2.00 candidates a cycle on indices that
+alternate between the macros (``test=rate_alternating``) and 1.92 on random
+indices (``test=rate``, 1.90 to 1.93 over eight seeds).
+
+The random rate must lie under 2. The scanner offers two pairs a cycle and
+bit 0 of each index picks the macro, so a macro receives A pairs in a cycle
+(0, 1 or 2 with probabilities 1/4, 1/2 and 1/4) and looks up one. Its load is
+E[A] = 1, exactly its capacity, and its backlog Q follows Q' = Q + A - 1, a
+random walk without drift that spreads by sqrt(n/2) pairs in n cycles. A
+queue at a load of exactly one has no steady state, so the walk reaches any
+bound in the end, and a lookup lost there is never made up. In the simplest
+model the buffer holds C pending pairs of both macros, the walk spends
+1/(C + 1) of the cycles at each end, and at either end one macro idles in a
+quarter of them:
+
+    rate = 2 - 1 / (2 (C + 1)), which is 1.985 for C = 32.
+
+The bench lies further under 2. The model leaves out the pairs in flight
+between extraction and retirement, which hold slots too, and the speculative
+queue, which becomes the limit with a buffer of 64 slots (1.93).
 
 The hit FIFO of the plan is split in two. The ingress writes history first and
 then holds up to six raw shards ahead of the filter, and the scanner holds eight
@@ -528,15 +543,40 @@ that no M5 or M7 track lies where a via would break spacing to the slice's
 obstruction, which leaves the spine 29.855 um wide. The south band
 (14.016 um) holds the ingress registers and the ``s_axis``, ``core_clk`` and
 ``core_rst_n`` pins; the north band (14.214 um) holds the merge, the register
-block, and the ``m_axis``, APB and scan pins. Top
-signals route up to M7 and cross the slices on M7 only. The mesh has M7 straps
-(0.544 um at 5 um) and M8 and M9 straps (1.5 um at 5 um), joined to the
-slices' M6 straps through M7. Each slice draws about 255 mW through the M6 to
-M7 crossings over it; with M7 at 10 um the drop on VSS inside the slices was
-over the top's share. For static drop, VDD bumps stand at (25 + 50i,
-25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. The 3% limit is shared
-as 2.0% at the top and 1.0% in the slice, 14 mV and 7 mV of 0.7 V at the
-typical corner.
+block, and the ``m_axis``, APB and scan pins. Top signals route up to M7. The
+slices' abstract blocks M1 to M6, so a top wire could cross a slice on M7
+only, and on the final top none does: M7 carries signals in the spine column
+and the two bands alone.
+
+The supply mesh is on M8 and M9, with straps of 1.5 um and one of each rail
+in every 5 um. M7 holds the straps that join that mesh to the slices and to
+the spine's own grid: 0.544 um wide, one VDD and one VSS strap in every 5 um,
+so a strap every 2.5 um across the whole die. The joins cannot go without M7
+metal. A slice's supply pins are its M6 straps, which run east to west, and
+the M8 straps run east to west as well, so an M6 pin never crosses an M8
+strap and no via stack can reach one from the other without a north to south
+piece of M7 between them. Each M7 strap is such a piece, crossing every slice
+M6 pin below it and every M8 strap above it. This is how the top keeps to
+its layer target of signals up to M7 and power on M8 and M9: the mesh that
+carries the current from the bumps is on M8 and M9, and M7 holds only its
+joins down to M6, placed as often as the drop needs. Each slice draws about 255 mW through the M6 to
+M7 crossings over it, and with M7 straps at 10 um the drop on VSS inside the
+slices was over the top's share.
+
+The straps take about a quarter of the M7 tracks where the spine's signals
+use M7. The technology LEF gives M7 a track pitch of 0.064 um and asks for
+0.072 um of spacing beside metal wider than 0.033 um. A 0.544 um strap
+therefore keeps a signal wire (0.032 um) off every track whose centre lies
+within 0.272 + 0.072 + 0.016 = 0.36 um of the strap's centre, which is
+0.72 / 0.064 = 11.25 tracks, 8.5 of them under the metal. With a strap every
+2.5 um (39 tracks) that is 29% of the tracks. The spine column is 29.855 um
+wide and holds 11 straps. On the final top of the third pass they block 124
+of its 467 M7 tracks (27%), 98 of them under the metal, and the spine's
+signals route on the rest with no router DRC violation.
+
+For static drop, VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at
+(50 + 50i, 50 + 50j) um. The 3% limit is shared as 2.0% at the top and 1.0%
+in the slice, 14 mV and 7 mV of 0.7 V at the typical corner.
 
 Case-insensitive compare
 ------------------------
