@@ -6,7 +6,9 @@ requirements and the plan, and a second set of cases came later from reading
 the plan against the requirements. Each row gives the failing case, its
 severity, what was done, and the test or run that covers it. Runs are named as
 the testbench's plusargs (``top:`` for the engine's bench, ``slice:`` for the
-slice's) or by their record under runs/.
+slice's) or by their record under runs/. Every bench run named here passed in
+the whole sign-off runs of both levels in the third pass
+(runs/2026-12-24-third-pass.rst).
 
 First review
 ------------
@@ -48,15 +50,22 @@ First review
      - serious
      - Centre band cut to about 20 um, hit scanner and queue moved to the mask
        rows' west ends, bank strips grown to about 17 um.
-     - placement run of the slice (runs/)
+     - the routed slice with 18 um strips: the floorplan check
+       ``utilization`` (62.3%, ``make target-checks``), the placement and
+       routing checks of the slice's whole sign-off run (third pass), and
+       every bank's compare paths meeting setup at SS
+       (runs/2026-12-25-worst-paths.rst)
    * - R5
      - The port registers at the south and north ends did not share one clock
        arrival.
      - serious
      - The trunk reaches the middle of the spine and branches equally to both
        ends.
-     - first clock tree run of the top (not yet built; the slice's port
-       registers sit within 6.9 ps of their mean)
+     - the clock check ``top/ends`` of ``make target-checks``
+       (``scripts/check_clocks.tcl``): ingress and match registers 4.1 ps
+       apart at SS in the third pass (runs/2026-12-24-third-pass.rst); and
+       the top's sign-off ``clocks`` check, port registers within 9.1 ps of
+       their mean at SS
    * - R6
      - A long false candidate held a short match past 15 cycles.
      - moderate
@@ -75,12 +84,16 @@ First review
      - moderate
      - Such descriptors are dropped at the bucket check and set the descriptor
        error flag.
-     - top: ``test=errors``
+     - top: ``test=errors`` (the descriptors past the needle memory; a
+       missing bank exists only with fewer than eight banks, and the bench
+       adds that descriptor then)
    * - R9
      - Taps and endcaps were left out of the 62%.
      - minor
      - They are counted, and the outline is set from the first synthesis.
-     - floorplan target script on the placed slice
+     - the floorplan check ``utilization`` (``scripts/check_floorplan.tcl``),
+       in CI on the placed slice and in ``make target-checks`` on the routed
+       one
    * - R10
      - The skid buffer depth and the hit FIFO depth were unstated.
      - minor
@@ -93,7 +106,10 @@ First review
      - none
      - No change: budgets count from the mean clock arrival at the port
        registers.
-     - sign-off timing of the top (not yet run)
+     - the top's whole sign-off run in the third pass: its ``sdc`` check
+       holds the 427 ps and 330 ps budgets, and its ``slack`` check passes
+       with ``s_axis_tready`` at +77.2 ps and the ``m_axis_tready`` paths at
+       +10.7 ps at SS
 
 Second set of cases
 -------------------
@@ -130,7 +146,8 @@ Second set of cases
        synthesis and layout.
      - ``scripts/check_nocase.py`` on the routed slice netlist in CI (every
        bank's flag register reached from both candidate macros' flag bits),
-       and the sign-off fault ``nocase_tied``, which ties one bank's flag
+       and the sign-off fault ``nocase_tied``, which ties bank 3's flag to 0
+       and is caught by that check in the slice's whole sign-off run
    * - C4
      - Dispatching only to a free bank halves the verification rate.
      - serious
@@ -194,7 +211,11 @@ change, and the review's cases are D3 to D8.
        lost its reset.
      - minor
      - Fixed: the flag is reset.
-     - four-state run of the engine
+     - not covered by a test. The four-state run of the engine
+       (``make four-state``) reads ``m_axis_tkeep`` only while
+       ``m_axis_tvalid`` is high, and it still passes on a copy of the RTL
+       with the flag's reset taken out. The sign-off ``rtl`` check keeps the
+       reset through synthesis and layout.
    * - D5
      - The top's drop analysis lists the bumps of the old, smaller die.
      - minor
@@ -218,4 +239,7 @@ change, and the review's cases are D3 to D8.
      - minor
      - The specification gives the change's form: a letter test on the
        history byte only, which arrives about 165 ps earlier.
-     - the later change's own sign-off
+     - before the change, the compare slacks of every bank at SS
+       (runs/2026-12-25-worst-paths.rst: needle reads +5.3 to +15.7 ps,
+       history reads +133.0 to +161.5 ps); after it, the sign-off run of the
+       ECO slice (``signoff/lme_slice_eco.toml``), not yet run
