@@ -211,11 +211,11 @@ change, and the review's cases are D3 to D8.
        lost its reset.
      - minor
      - Fixed: the flag is reset.
-     - not covered by a test. The four-state run of the engine
-       (``make four-state``) reads ``m_axis_tkeep`` only while
-       ``m_axis_tvalid`` is high, and it still passes on a copy of the RTL
-       with the flag's reset taken out. The sign-off ``rtl`` check keeps the
-       reset through synthesis and layout.
+     - the engine's four-state run (``make four-state``), which now reads
+       ``m_axis_tkeep`` in every cycle after reset. On a copy of the RTL with
+       the flag's reset taken out it fails with ``m_axis_tkeep xxff`` from
+       cycle 150. The sign-off ``rtl`` check keeps the reset through
+       synthesis and layout.
    * - D5
      - The top's drop analysis lists the bumps of the old, smaller die.
      - minor

@@ -108,6 +108,9 @@ module monviso_lme_four_state_tb;
     if (core_checking) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid}))
         fail($sformatf("s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      // The keep bits come from a reset flag, so they are known even without a beat
+      if ($isunknown(m_axis_tkeep))
+        fail($sformatf("m_axis_tkeep %h", m_axis_tkeep));
       if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tkeep, m_axis_tdata}))
         fail($sformatf("m_axis_tkeep %h, m_axis_tdata %h with m_axis_tvalid", m_axis_tkeep, m_axis_tdata));
     end
