@@ -622,3 +622,54 @@ a ``nocase`` needle is then reported exactly where the folded needle equals
 the folded stream, with the usual prefix and table conditions. A needle
 without ``nocase`` whose masks are loaded for both cases still matches only
 its own case, because its compare is exact.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change is a scripted stage on the frozen slice's final database, not a new
+placement. In the frozen netlist every history bit drives exactly one XOR or
+XNOR gate, whose other input is the aligned needle bit. For bit 5 of each
+byte the stage finds that gate and whether its output means equal or differ
+(by evaluating the needle side from the cell functions, with the turn
+register at offset 0). It then adds, beside the gate:
+
+* a letter test on the history byte, six cells (two OR3, AO21, NAND3, NOR2
+  with the bank's inverted flag, AND4), which gives select = ``nocase`` and
+  letter,
+* one gate after the bit-5 gate: OR2 with select where the gate means equal,
+  AND2 with the inverted select (one more inverter) where it means differ,
+
+and one flag buffer a bank, amid its bytes, since the flag register also
+drives the scan chain. That is 64 x 7 + 14 + 8 = 470 cells for 64 bytes (14
+of the 64 gates mean differ). The letter test sits on the history side, which
+has 133 to 162 ps of slack at SS, and the needle path gains the one gate after
+the bit-5 compare. The stage removes no cell. Only the cells that gain or lose
+a pin are wired again: the eight history bits and the bit-5 gate output of
+each byte, the new nets and the bank's flag, 1,046 nets. Repair on extracted
+parasitics may then size and buffer the paths that the change made late or
+short, and rebuilds no logic.
+
+The ECO's sign-off holds the frozen ports, pins, pin order, outline and clock
+tree, and bounds its size against the frozen database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added
+     - 517
+     - the 470 patch cells and a tenth more for repair
+   * - cells removed
+     - 0
+     - the patch removes nothing
+   * - cells resized
+     - 64
+     - one cell for each patched byte's path
+   * - cells moved
+     - 64
+     - at most each resized cell shifts to fit
+   * - nets routed again
+     - 2,092
+     - twice the 1,046 touched nets, for neighbours that the router moves

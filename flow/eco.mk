@@ -116,6 +116,6 @@ eco-slice-stage: $(ECO_SLICE)/eco.odb
 final-slice-eco: synth-slice-eco $(ECO_SLICE)/final.gds $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_SLICE)/pictures/final.png \
 	$(foreach mode,$(SLICE_MODES),$(ECO_SLICE)/reports/final_$(mode)_summary.rpt)
 final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(ECO_TOP)/reports/final_$(mode)_summary.rpt)
-eco: final-top-eco
+eco: final-top-eco handoff-views-eco
 
 CLEAN_DIRS += $(ECO_SLICE) $(ECO_TOP)

@@ -19,3 +19,12 @@ build = "python3 tests/faults/tie_nocase.py"
 command = "python3 scripts/check_nocase.py $build/lme_slice/final.v"
 says = "FAIL nocase"
 needs = ["$build/lme_slice/final.v"]
+
+# Pin order and boundary budgets handed to chip integration
+[[rebuilt]]
+committed = "handoff/lme_slice_pins.txt"
+built = "$build/handoff/frozen/lme_slice/lme_slice_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/lme_slice_budgets.*.sdc"
+built = "$build/handoff/frozen/lme_slice/lme_slice_budgets.*.sdc"

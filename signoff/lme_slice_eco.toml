@@ -20,7 +20,38 @@ reason = "the ECO adds the letter test and the bit-5 gates beside each bank's co
 # The compare must still read the nocase flag of every bank
 [[fault]]
 name = "nocase_tied"
-build = "python3 tests/faults/tie_nocase.py"
+build = "python3 tests/faults/tie_nocase.py $build/lme_slice_eco/final.v"
 command = "python3 scripts/check_nocase.py $build/lme_slice_eco/final.v"
 says = "FAIL nocase"
 needs = ["$build/lme_slice_eco/final.v"]
+
+# Pin order and boundary budgets handed to chip integration
+[[rebuilt]]
+committed = "handoff/lme_slice_pins.txt"
+built = "$build/handoff/eco/lme_slice/lme_slice_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/lme_slice_budgets.*.sdc"
+built = "$build/handoff/eco/lme_slice/lme_slice_budgets.*.sdc"
+
+# ECO size against the frozen database, with the bounds that the
+# specification derives from the patch (ECO section)
+[[goal]]
+figure = "cells_added"
+max = 517.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0.0
+
+[[goal]]
+figure = "cells_resized"
+max = 64.0
+
+[[goal]]
+figure = "cells_moved"
+max = 64.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2092.0

@@ -68,8 +68,10 @@ proc add_cell {name type x y connections} {
   return $inst
 }
 
+# A net is named after the cell that drives it, with _y for its output pin,
+# since a net and a cell may not share a name in the netlist.
 proc new_net {name} {
-  set created [odb::dbNet_create $::block $name]
+  set created [odb::dbNet_create $::block ${name}_y]
   if {$created eq "NULL"} {
     error "nocase: cannot create net $name"
   }
@@ -202,7 +204,7 @@ foreach bank [lsort [array names flag_loads]] {
   set places [llength $flag_places($bank)]
   set location [list [expr {double($xs) / $places / $dbu}] [expr {double($ys) / $places / $dbu}]]
   set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt -load_pins $flag_loads($bank) \
-    -location $location -buffer_name nocase_${bank}_flag -net_name nocase_${bank}_flag]
+    -location $location -buffer_name nocase_${bank}_flag -net_name nocase_${bank}_flag_y]
   lappend added [$block findInst [get_full_name $buffer]]
 }
 puts "nocase: [llength $added] cells added for $count bytes"

@@ -3,8 +3,9 @@
 the routed slice netlist, which the nocase path check must catch."""
 
 import re
+import sys
 
-path = "build/lme_slice/final.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/lme_slice/final.v"
 text = open(path).read()
 pattern = re.compile(r"(\\bank\[3\]\.u_bank\.u_compare\.nocase\$_DFF_P_\s*\(.*?\.D\()[^)]*\)", re.S)
 text, count = pattern.subn(lambda match: match.group(1) + "1'b0)", text, count=1)
