@@ -366,14 +366,14 @@ module lme_slice_tb;
   // Match latency, one needle at a time with nothing else in flight
   int worst_latency;
 
-  task automatic measure(byte_queue_t bytes, int last_byte, string what);
+  task automatic measure(byte_queue_t bytes, int last_byte, string what, bit separate_end = 0);
     int shard_index;
     longint taken_cycle;
     longint seen_cycle;
     int latency;
     record_log.delete();
     shard_cycles.delete();
-    lane.add_bytes(bytes, 1);
+    lane.add_bytes(bytes, 1, separate_end);
     drain(2000);
     shard_index = last_byte / 8;
     if (shard_index >= shard_cycles.size()) begin
@@ -418,6 +418,13 @@ module lme_slice_tb;
     needle = new("", 40, 8, 0);
     needle.text = chain(text_bytes("#"), repeat_byte("+", 63));
     place_all(driver.place(needle));
+    // a needle cut off by its stream's end, ahead of a short one on the same bank
+    driver.set_prefix(9, 1);
+    driver.set_prefix(10, 1);
+    needle = new("%ab$x-cut-by-end", 41, 9, NUM_BANKS - 1);
+    place_all(driver.place(needle));
+    needle = new("$x", 42, 10, NUM_BANKS - 1);
+    place_all(driver.place(needle));
     load_all(driver);
 
     worst_latency = 0;
@@ -434,6 +441,10 @@ module lme_slice_tb;
       measure(text, 4 + short_needles[n].length() - 1,
               $sformatf("needle of %0d bytes behind a false 64-byte candidate", short_needles[n].length()));
     end
+
+    // The end comes in a shard of its own, so the bank drops the cut needle only when the stream
+    // number moves, with no word check of its own in flight.
+    measure(text_bytes("123%ab$x"), 7, "needle of 2 bytes behind a candidate cut off by its stream's end", 1);
     $display("FIGURE latency_cycles %0d", worst_latency);
   endtask
 

@@ -217,6 +217,7 @@ module monviso_lme_tb;
   endfunction
 
   // Ingress driver
+  longint bytes_taken_cycle[SLICES];
   bit streaming;
   int gap_percent;
   shard_t beat[SLICES];
@@ -260,6 +261,8 @@ module monviso_lme_tb;
       if (measuring)
         window_beats++;
       for (int k = 0; k < SLICES; k++) begin
+        if (beat[k].keep != '0)
+          bytes_taken_cycle[k] = cycle;
         accept_shard(k, beat[k]);
         if (rate_model[k] != null)
           rate_model[k].shard(beat[k].data, beat[k].keep, beat[k].last);
@@ -305,10 +308,14 @@ module monviso_lme_tb;
     m_axis_tready = 1'b0;
   end
 
+  longint match_cycle[SLICES];
+
   task automatic take_record(logic [63:0] value);
     int k;
     k = value[63:62];
     records_taken++;
+    if (!value[61])
+      match_cycle[k] = cycle;
     scoreboard[k].record(value, cycle);
   endtask
 
@@ -1084,6 +1091,34 @@ module monviso_lme_tb;
     expect_register(REG_ENABLE, 32'h0000_000f, "ENABLE after a write of byte 1");
     expect_register(REG_STATUS, 32'h0000_00ff, "STATUS with traffic done");
     $display("longest load took %0d wait states", load_waits_max);
+
+    note("idle bits read 0 while the slices settle after an enable change");
+    idle_after_enable(4'h0);
+    idle_after_enable(4'hf);
+  endtask
+
+  // A STATUS read takes its idle bits from the synchronizer output at its setup edge, so they
+  // show the core domain as it was two apb_clk edges earlier. Set up four edges after an ENABLE
+  // write, the read shows the core 30 core cycles after the write. The core domain takes the
+  // enables a cycle or more after the write, so its 31 cycles of settling have not yet passed.
+  task automatic idle_after_enable(logic [3:0] value);
+    logic [3:0] changed;
+    logic [31:0] status;
+    longint written_at;
+    changed = value ^ enables;
+    wait_held(plan_enables(value));
+    write_register(REG_ENABLE, {28'd0, value});
+    written_at = apb_end_cycle;
+    repeat (2) @(posedge apb_clk);
+    read_register(REG_STATUS, status);
+    if (apb_setup_cycle - written_at > 61)
+      fail($sformatf("bench: STATUS read set up %0d core cycles after the ENABLE write", apb_setup_cycle - written_at));
+    if ((status[7:4] & changed) != 4'h0)
+      fail($sformatf("STATUS %h %0d core cycles after ENABLE changed to %h, expected idle 0 for slices %b",
+                     status, apb_setup_cycle - written_at, value, changed));
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+    settle_gates(value);
+    expect_register(REG_STATUS, 32'h0000_00ff, "STATUS after the slices settled");
   endtask
 
   // Loads while enabled, disables in mid-stream and resumption
@@ -1553,8 +1588,15 @@ module monviso_lme_tb;
   // Long needles whose words arrive slowly or never in every bank, and the history tags at every
   // word address, in every slice
   task automatic run_banks();
+    lme_needle needle;
     place_all(tags_needles(driver));
     place_all(slow_needles(driver, random, 40));
+    driver.set_prefix(5, 1);
+    driver.set_prefix(6, 1);
+    needle = new("#ab$x-cut-by-end", 300, 5, num_banks - 1);
+    place_all(driver.place(needle));
+    needle = new("$x", 301, 6, num_banks - 1);
+    place_all(driver.place(needle));
     load_tables(driver);
     set_enables(4'hf);
     for (int k = 0; k < SLICES; k++) begin
@@ -1566,6 +1608,32 @@ module monviso_lme_tb;
     drain(20000);
     ready_percent = 100;
     gap_percent = 0;
+
+    note("a short match behind a candidate that its stream's end cuts off, on the same bank");
+    for (int k = 0; k < SLICES; k++) begin
+      measure_latency(k, text_bytes("123456$x"), "alone");
+      measure_latency(k, text_bytes("123#ab$x"), "behind the cut candidate");
+    end
+  endtask
+
+  // The limit is the slice's 15 cycles plus the spine's fixed 8 cycles to the slice and back,
+  // which are the same for every slice. The stream is one full shard with its end in a shard of
+  // its own. The word's tag then does not end the cut candidate, and the bank drops it only when
+  // the end shard moves the stream number.
+  task automatic measure_latency(int k, byte_queue_t text, string what);
+    int latency;
+    lanes[k].add_bytes(text, 1, 1);
+    match_cycle[k] = -1;
+    drain(2000);
+    if (match_cycle[k] < 0) begin
+      fail($sformatf("slice %0d: no match record %s", k, what));
+      return;
+    end
+    latency = int'(match_cycle[k] - bytes_taken_cycle[k]);
+    $display("slice %0d: latency %0d cycles %s", k, latency, what);
+    if (latency > 15 + 8)
+      fail($sformatf("slice %0d: match record at m_axis %0d cycles after its beat was taken %s, limit %0d",
+                     k, latency, what, 15 + 8));
   endtask
 
   // Random needles, streams, gaps and backpressure
