@@ -1,4 +1,5 @@
-# Floorplan and scan targets of a placed or final level (FLOORPLAN_LEVEL, FLOORPLAN_DEF, FLOORPLAN_BUILD)
+# Floorplan and scan targets of a placed or final level (FLOORPLAN_LEVEL, FLOORPLAN_DEF, FLOORPLAN_BUILD,
+# FLOORPLAN_SLICE_LEF, FLOORPLAN_FROZEN_DEF)
 
 source flow/common.tcl
 
@@ -14,6 +15,10 @@ if {[info exists ::env(FLOORPLAN_BUILD)]} {
 set def_file $build/$level/place.def
 if {[info exists ::env(FLOORPLAN_DEF)]} {
   set def_file $::env(FLOORPLAN_DEF)
+}
+set frozen_def ""
+if {[info exists ::env(FLOORPLAN_FROZEN_DEF)]} {
+  set frozen_def $::env(FLOORPLAN_FROZEN_DEF)
 }
 
 set results {}
@@ -39,13 +44,20 @@ proc layer_number {name} {
 
 # Views and layout
 set slice_lef $build/lme_slice/abstract/lme_slice.lef
+if {[info exists ::env(FLOORPLAN_SLICE_LEF)]} {
+  set slice_lef $::env(FLOORPLAN_SLICE_LEF)
+}
 set lefs [concat [list $tech_lef] $cell_lefs]
 if {$level eq "lme_slice"} {
   set lefs [concat $lefs $macro_lefs]
 } else {
   lappend lefs $slice_lef
 }
-foreach file [concat $lefs [list $def_file]] {
+set inputs [concat $lefs [list $def_file]]
+if {$frozen_def ne ""} {
+  lappend inputs $frozen_def
+}
+foreach file $inputs {
   if {![file readable $file]} {
     puts "FAIL setup: $file is missing"
     exit 1
@@ -647,6 +659,114 @@ if {$level eq "monviso_lme"} {
   }
   result pin_sides [expr {[llength $edge_faults] == 0 && $count > 0}] \
     "$count signal pins, [llength $edge_faults] on the wrong edge [lrange $edge_faults 0 4]"
+}
+
+# Frozen database
+# An ECO keeps the frozen die, pins and macros. Every macro (the SRAMs in
+# the slice, the four slices at the top) must stand at the place and in the
+# orientation that the frozen DEF gives it, and each one that does not is a
+# line of its own. The frozen DEF is read into a database of its own with
+# the same views.
+if {$frozen_def ne ""} {
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_lef $frozen_db $tech_lef
+  foreach lef [lrange $lefs 1 end] {
+    odb::read_lef $frozen_db $lef
+  }
+  set frozen_chip [odb::read_def [$frozen_db getTech] $frozen_def]
+  if {$frozen_chip eq "NULL"} {
+    puts "FAIL setup: $frozen_def cannot be read"
+    exit 1
+  }
+  set frozen_block [$frozen_chip getBlock]
+  if {[$frozen_block getDbUnitsPerMicron] != $dbu} {
+    puts "FAIL setup: $frozen_def has [$frozen_block getDbUnitsPerMicron] units a micron, $def_file has $dbu"
+    exit 1
+  }
+
+  proc box_text {box} {
+    return [format "(%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  proc place_text {inst} {
+    lassign [$inst getLocation] x y
+    return [format "%s at (%.3f %.3f) %s" [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]]
+  }
+
+  # Die
+  set frozen_die [box_text [$frozen_block getDieArea]]
+  result frozen_die [expr {[box_text $die] eq $frozen_die}] "die [box_text $die], frozen $frozen_die"
+
+  # Macros
+  set frozen_macros [dict create]
+  foreach inst [$frozen_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set frozen_macros [$inst getName] [place_text $inst]
+    }
+  }
+  set macro_faults 0
+  foreach macro $macros {
+    set name [$macro getName]
+    set found [place_text $macro]
+    if {![dict exists $frozen_macros $name]} {
+      result frozen_macros 0 "[plain $name] ($found) is no macro of the frozen database"
+      incr macro_faults
+      continue
+    }
+    set wanted [dict get $frozen_macros $name]
+    dict unset frozen_macros $name
+    if {$found ne $wanted} {
+      result frozen_macros 0 "[plain $name] is $found, frozen $wanted"
+      incr macro_faults
+    }
+  }
+  dict for {name wanted} $frozen_macros {
+    result frozen_macros 0 "[plain $name] ($wanted) is missing"
+    incr macro_faults
+  }
+  if {$macro_faults == 0} {
+    result frozen_macros 1 "[llength $macros] macros at their frozen place and orientation"
+  }
+
+  # Pins
+  # Each port's shapes, layer by layer, and its placement status
+  proc pin_shapes {bterm} {
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes "[[$box getTechLayer] getName] [box_text $box] [$pin getPlacementStatus]"
+      }
+    }
+    return [lsort $shapes]
+  }
+  set frozen_pins [dict create]
+  foreach bterm [$frozen_block getBTerms] {
+    dict set frozen_pins [$bterm getName] [pin_shapes $bterm]
+  }
+  set pin_faults 0
+  set pin_count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    incr pin_count
+    if {![dict exists $frozen_pins $name]} {
+      result frozen_pins 0 "[plain $name] is no pin of the frozen database"
+      incr pin_faults
+      continue
+    }
+    set found [pin_shapes $bterm]
+    set wanted [dict get $frozen_pins $name]
+    dict unset frozen_pins $name
+    if {$found ne $wanted} {
+      result frozen_pins 0 "[plain $name] is {$found}, frozen {$wanted}"
+      incr pin_faults
+    }
+  }
+  dict for {name wanted} $frozen_pins {
+    result frozen_pins 0 "[plain $name] is missing"
+    incr pin_faults
+  }
+  if {$pin_faults == 0} {
+    result frozen_pins 1 "$pin_count pins with their frozen shapes"
+  }
 }
 
 # Verdict
