@@ -128,3 +128,104 @@ path-reports: $(PATH_REPORTS)
 	@cat $(PATH_REPORTS:passed=*_worst.rpt) $(PATHS_OUT)/slice_slow/compare.rpt $(PATHS_OUT)/flat_slow/compare.rpt
 
 CLEAN_DIRS += $(CHECKS)
+
+# ECO build
+# The same checks with the ECO slice's netlist and parasitics in every
+# place. The ECO top is the frozen top's layout, read from the copies in its
+# own build, and its floorplan and the ECO slice's are held to the frozen
+# databases.
+CHECKS_ECO := $(CHECKS)/eco
+CHECK_ECO_SLICE := $(BUILD)/lme_slice_eco
+CHECK_ECO_TOP := $(BUILD)/monviso_lme_eco
+ECO_FLAT_INPUTS := $(CHECK_ECO_SLICE)/final.v $(CHECK_ECO_SLICE)/final.spef $(CHECK_ECO_TOP)/final.v $(CHECK_ECO_TOP)/final.spef
+ECO_CHECK_NETLISTS := CHECK_SLICE_NETLIST=$(CHECK_ECO_SLICE)/final.v CHECK_SLICE_SPEF=$(CHECK_ECO_SLICE)/final.spef \
+	CHECK_TOP_NETLIST=$(CHECK_ECO_TOP)/final.v CHECK_TOP_SPEF=$(CHECK_ECO_TOP)/final.spef
+
+# Flat timing
+$(CHECKS_ECO)/flat_%/inputs: $(ECO_FLAT_INPUTS) $(FLAT_TIMING_FILES) FORCE
+	$(call stamp,$(ECO_FLAT_INPUTS) $(FLAT_TIMING_FILES),$(TOOL_VERSIONS))
+
+$(CHECKS_ECO)/flat_%/passed: $(CHECKS_ECO)/flat_%/inputs
+	$(call run,flat_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+		CHECK_BUILD=$(BUILD) CHECK_OUT=$(@D) $(ECO_CHECK_NETLISTS) $(PNR) scripts/flat_timing.tcl)
+	@touch $@
+
+ECO_FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_ECO)/flat_$(mode)_$(corner)/passed))
+
+# Clock arrivals
+$(CHECKS_ECO)/clocks_lme_slice_%/inputs: $(CHECK_ECO_SLICE)/final.v $(CHECK_ECO_SLICE)/final.spef sdc/lme_slice.func.sdc $(CLOCK_FILES) FORCE
+	$(call stamp,$(CHECK_ECO_SLICE)/final.v $(CHECK_ECO_SLICE)/final.spef sdc/lme_slice.func.sdc $(CLOCK_FILES),$(TOOL_VERSIONS))
+
+$(CHECKS_ECO)/clocks_monviso_lme_%/inputs: $(ECO_FLAT_INPUTS) sdc/monviso_lme.func.sdc $(CLOCK_FILES) FORCE
+	$(call stamp,$(ECO_FLAT_INPUTS) sdc/monviso_lme.func.sdc $(CLOCK_FILES),$(TOOL_VERSIONS))
+
+$(CHECKS_ECO)/clocks_lme_slice_%/passed: $(CHECKS_ECO)/clocks_lme_slice_%/inputs
+	$(call run,clocks_lme_slice_$*,CHECK_LEVEL=lme_slice CHECK_CORNER=$* CHECK_BUILD=$(BUILD) CHECK_OUT=$(@D) \
+		$(ECO_CHECK_NETLISTS) $(PNR) scripts/check_clocks.tcl)
+	@touch $@
+
+$(CHECKS_ECO)/clocks_monviso_lme_%/passed: $(CHECKS_ECO)/clocks_monviso_lme_%/inputs
+	$(call run,clocks_monviso_lme_$*,CHECK_LEVEL=monviso_lme CHECK_CORNER=$* CHECK_BUILD=$(BUILD) CHECK_OUT=$(@D) \
+		$(ECO_CHECK_NETLISTS) $(PNR) scripts/check_clocks.tcl)
+	@touch $@
+
+ECO_CLOCK_CHECKS := $(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_ECO)/clocks_$(level)_$(corner)/passed))
+
+# SLVT share and clock-path slew limit
+# The top's check reads the frozen slice's abstract. The ECO slice keeps its
+# die and pins, which the floorplan check below holds to the frozen slice.
+$(CHECKS_ECO)/targets_lme_slice/inputs: $(CHECK_ECO_SLICE)/final.def scripts/check_targets.tcl flow/common.tcl FORCE
+	$(call stamp,$(CHECK_ECO_SLICE)/final.def scripts/check_targets.tcl flow/common.tcl $(wildcard sdc/lme_slice.*.sdc),$(CHECK_OPENROAD_VERSION))
+
+$(CHECKS_ECO)/targets_monviso_lme/inputs: $(CHECK_ECO_TOP)/final.def $(SLICE_LEF) scripts/check_targets.tcl flow/common.tcl FORCE
+	$(call stamp,$(CHECK_ECO_TOP)/final.def $(SLICE_LEF) scripts/check_targets.tcl flow/common.tcl $(wildcard sdc/monviso_lme.*.sdc),$(CHECK_OPENROAD_VERSION))
+
+$(CHECKS_ECO)/targets_%/passed: $(CHECKS_ECO)/targets_%/inputs
+	$(call run,targets_$*,CHECK_LEVEL=$* CHECK_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/$*_eco/final.def \
+		$(CHECK_OPENROAD) scripts/check_targets.tcl)
+	@touch $@
+
+# Floorplan and scan targets, with the die, pins and macros of the frozen database
+ECO_SLICE_ABSTRACT := $(CHECK_ECO_SLICE)/abstract/lme_slice.lef
+
+$(CHECKS_ECO)/floorplan_lme_slice/inputs: $(CHECK_ECO_SLICE)/final.def $(SLICE)/final.def scripts/check_floorplan.tcl flow/common.tcl signoff/pending FORCE
+	$(call stamp,$(CHECK_ECO_SLICE)/final.def $(SLICE)/final.def scripts/check_floorplan.tcl flow/common.tcl signoff/pending $(wildcard flow/slice/*.tcl),$(CHECK_OPENROAD_VERSION))
+
+$(CHECKS_ECO)/floorplan_monviso_lme/inputs: $(CHECK_ECO_TOP)/final.def $(TOP)/final.def $(ECO_SLICE_ABSTRACT) scripts/check_floorplan.tcl flow/common.tcl signoff/pending FORCE
+	$(call stamp,$(CHECK_ECO_TOP)/final.def $(TOP)/final.def $(ECO_SLICE_ABSTRACT) scripts/check_floorplan.tcl flow/common.tcl signoff/pending $(wildcard flow/top/*.tcl),$(CHECK_OPENROAD_VERSION))
+
+$(CHECKS_ECO)/floorplan_%/passed: $(CHECKS_ECO)/floorplan_%/inputs
+	$(call run,floorplan_$*,FLOORPLAN_LEVEL=$* FLOORPLAN_BUILD=$(BUILD) FLOORPLAN_DEF=$(BUILD)/$*_eco/final.def \
+		FLOORPLAN_FROZEN_DEF=$(BUILD)/$*/final.def FLOORPLAN_SLICE_LEF=$(ECO_SLICE_ABSTRACT) FLOORPLAN_PENDING=fail \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+	@touch $@
+
+ECO_TARGET_CHECKS := $(ECO_CLOCK_CHECKS) $(foreach level,$(LEVELS),$(CHECKS_ECO)/targets_$(level)/passed $(CHECKS_ECO)/floorplan_$(level)/passed)
+
+# The same floorplan check on a copy of the ECO slice with one SRAM moved
+# must fail on that macro
+MOVED_MACRO := $(CHECKS_ECO)/floorplan_moved_macro
+
+$(MOVED_MACRO)/inputs: $(CHECK_ECO_SLICE)/final.def $(SLICE)/final.def scripts/check_floorplan.tcl tests/faults/move_sram.py FORCE
+	$(call stamp,$(CHECK_ECO_SLICE)/final.def $(SLICE)/final.def scripts/check_floorplan.tcl tests/faults/move_sram.py,$(CHECK_OPENROAD_VERSION))
+
+$(MOVED_MACRO)/failed: $(MOVED_MACRO)/inputs
+	@rm -f $@
+	python3 tests/faults/move_sram.py $(CHECK_ECO_SLICE)/final.def $(@D)/moved.def
+	! FLOORPLAN_LEVEL=lme_slice FLOORPLAN_DEF=$(@D)/moved.def FLOORPLAN_FROZEN_DEF=$(SLICE)/final.def \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(@D)/floorplan.log 2>&1
+	grep '^FAIL frozen_macros: ' $(@D)/floorplan.log
+	@rm -f $(@D)/moved.def
+	@touch $@
+
+.SECONDARY: $(ECO_FLAT_CHECKS:passed=inputs) $(ECO_TARGET_CHECKS:passed=inputs) $(MOVED_MACRO)/inputs
+
+.PHONY: flat-timing-eco target-checks-eco floorplan-fault-eco
+flat-timing-eco: $(ECO_FLAT_CHECKS)
+	@cat $(ECO_FLAT_CHECKS:passed=summary.rpt)
+
+target-checks-eco: $(ECO_TARGET_CHECKS)
+	@cat $(foreach check,$(ECO_CLOCK_CHECKS),$(check:passed=clocks.rpt) $(check:passed=summary.rpt))
+	@grep -h '^PASS\|^FAIL' $(foreach level,$(LEVELS),$(CHECKS_ECO)/targets_$(level)/targets_$(level).log $(CHECKS_ECO)/floorplan_$(level)/floorplan_$(level).log)
+
+floorplan-fault-eco: $(MOVED_MACRO)/failed
