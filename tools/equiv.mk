@@ -133,3 +133,34 @@ equiv-fault-slice: $(EQUIV_FAULT)/result.txt
 
 equiv-top:
 	@$(MAKE) --no-print-directory $(EQUIV_TOP)/result.txt EQUIV_TOP_NETLIST=$(last_top_netlist)
+
+# ECO slice: the final netlist after the ECO stage against the patched RTL,
+# with the stages of the patched RTL's synthesis as hints
+EQUIV_SLICE_ECO := $(BUILD)/lme_slice_eco/equiv
+EQUIV_SLICE_ECO_NETLIST ?= $(BUILD)/lme_slice_eco/final.v
+EQUIV_SLICE_ECO_FILES = $(ECO_SLICE_RTL) $(EQUIV_SLICE_ECO_NETLIST) $(BUILD)/lme_slice_eco/synth/netlist.v \
+	tools/equiv.mk scripts/equiv_strip_ports.py flow/common.tcl
+
+$(EQUIV_SLICE_ECO)/equiv.inputs: $(EQUIV_SLICE_ECO_NETLIST) $(BUILD)/lme_slice_eco/synth/netlist.v eco-src FORCE
+	$(call stamp,$(EQUIV_SLICE_ECO_FILES),$(EQUIV_VERSION) $(TOOL_VERSIONS) $(EQUIV_BUDGET_S))
+
+$(EQUIV_SLICE_ECO)/result.txt: $(EQUIV_SLICE_ECO)/equiv.inputs
+	$(call equiv_check,$(EQUIV_SLICE_ECO),lme_slice,$(EQUIV_SLICE_ECO_NETLIST),$(BUILD)/lme_slice_eco/synth,$(ECO_SLICE_RTL),,core_clk,,$(EQUIV_BUDGET_S),proof)
+
+# ECO top: the frozen top's netlist, copied into the ECO build, against the
+# patched RTL with the slices as black boxes. The top has no synthesis of
+# its own in the ECO build, so the frozen top's stages are the hints.
+EQUIV_TOP_ECO := $(BUILD)/monviso_lme_eco/equiv
+EQUIV_TOP_ECO_NETLIST ?= $(BUILD)/monviso_lme_eco/final.v
+EQUIV_TOP_ECO_FILES = $(ECO_TOP_RTL) $(EQUIV_TOP_ECO_NETLIST) $(BUILD)/monviso_lme/synth/netlist.v \
+	tools/equiv.mk scripts/equiv_strip_ports.py flow/common.tcl
+
+$(EQUIV_TOP_ECO)/equiv.inputs: $(EQUIV_TOP_ECO_NETLIST) $(BUILD)/monviso_lme/synth/netlist.v eco-src FORCE
+	$(call stamp,$(EQUIV_TOP_ECO_FILES),$(EQUIV_VERSION) $(TOOL_VERSIONS) $(EQUIV_BUDGET_S))
+
+$(EQUIV_TOP_ECO)/result.txt: $(EQUIV_TOP_ECO)/equiv.inputs
+	$(call equiv_check,$(EQUIV_TOP_ECO),monviso_lme,$(EQUIV_TOP_ECO_NETLIST),$(BUILD)/monviso_lme/synth,$(ECO_TOP_RTL),--blackbox lme_slice,core_clk apb_clk,control_rule: off,$(EQUIV_BUDGET_S),proof)
+
+.PHONY: equiv-slice-eco equiv-top-eco
+equiv-slice-eco: $(EQUIV_SLICE_ECO)/result.txt
+equiv-top-eco: $(EQUIV_TOP_ECO)/result.txt

@@ -96,3 +96,27 @@ scan-flush-fault-slice: $(SCAN_FAULT)/result.txt
 
 scan-flush-top:
 	@$(MAKE) --no-print-directory $(SCAN_TOP)/result.txt SCAN_TOP_NETLIST=$(last_top_netlist)
+
+# ECO slice and the top with the ECO slice in its four places. The ECO
+# leaves the chains as they were, so the same chain reader applies.
+SCAN_SLICE_ECO := $(BUILD)/lme_slice_eco/scan
+SCAN_SLICE_ECO_NETLIST ?= $(BUILD)/lme_slice_eco/final.v
+
+$(SCAN_SLICE_ECO)/scan.inputs: $(SCAN_SLICE_ECO_NETLIST) $(SCAN_MODELS)/models.f FORCE
+	$(call stamp,$(SCAN_SLICE_ECO_NETLIST) $(SCAN_FILES),$(SCAN_SIM_VERSION))
+
+$(SCAN_SLICE_ECO)/result.txt: $(SCAN_SLICE_ECO)/scan.inputs
+	$(call scan_flush,$(SCAN_SLICE_ECO),lme_slice,$(SCAN_SLICE_ECO_NETLIST),,,PASS)
+
+SCAN_TOP_ECO := $(BUILD)/monviso_lme_eco/scan
+SCAN_TOP_ECO_NETLIST ?= $(BUILD)/monviso_lme_eco/final.v
+
+$(SCAN_TOP_ECO)/scan.inputs: $(SCAN_TOP_ECO_NETLIST) $(SCAN_SLICE_ECO_NETLIST) $(SCAN_MODELS)/models.f FORCE
+	$(call stamp,$(SCAN_TOP_ECO_NETLIST) $(SCAN_SLICE_ECO_NETLIST) $(SCAN_FILES),$(SCAN_SIM_VERSION))
+
+$(SCAN_TOP_ECO)/result.txt: $(SCAN_TOP_ECO)/scan.inputs
+	$(call scan_flush,$(SCAN_TOP_ECO),monviso_lme,$(SCAN_TOP_ECO_NETLIST),--block lme_slice=$(SCAN_SLICE_ECO_NETLIST),$(SCAN_SLICE_ECO_NETLIST),PASS)
+
+.PHONY: scan-flush-slice-eco scan-flush-top-eco
+scan-flush-slice-eco: $(SCAN_SLICE_ECO)/result.txt
+scan-flush-top-eco: $(SCAN_TOP_ECO)/result.txt

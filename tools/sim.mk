@@ -1,5 +1,6 @@
-# Simulator runs outside sign-off: the four-state check at each level, the
-# same check on a design with a reset taken out, and the benches in four states
+# Simulator runs outside sign-off: the four-state check at each level of both
+# builds, the same check on a design with a reset taken out, and the benches in
+# four states
 
 SIM_OUT := $(BUILD)/sim
 SIM = $(SIM_TOOL) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps
@@ -65,14 +66,35 @@ $(SIM_OUT)/bench_$(1)/passed: $(call bench_files,$(1)) designs/$(1).json FORCE
 	@touch $$@
 endef
 
+# The four-state check on the ECO build's patched copy. The copy holds the
+# same files under its own folder, and make eco-src makes it as a whole, so
+# its files have no rules of their own.
+SIM_ECO_SRC := $(BUILD)/eco/src
+eco_four_state_files = $(addprefix $(SIM_ECO_SRC)/,$(call four_state_files,$(1)))
+
+define four_state_eco_level
+$(SIM_OUT)/eco/four_state_$(1)/inputs: eco-src tools/sim.mk FORCE
+	$$(call stamp,$(call eco_four_state_files,$(1)) tools/sim.mk,$(SIM_VERSION))
+
+$(SIM_OUT)/eco/four_state_$(1)/passed: $(SIM_OUT)/eco/four_state_$(1)/inputs
+	@rm -f $$@
+	printf '%s\n' $(call eco_four_state_files,$(1)) > $$(@D)/files.f
+	$$(call run,sim,$(SIM) -f $$(@D)/files.f --top $(1)_four_state_tb)
+	grep '^FOUR-STATE PASS $(1):' $$(@D)/sim.log
+	@touch $$@
+endef
+
 $(foreach level,$(SIM_LEVELS),$(eval $(call four_state_level,$(level))))
+$(foreach level,$(SIM_LEVELS),$(eval $(call four_state_eco_level,$(level))))
 $(foreach level,$(SIM_LEVELS),$(eval $(call four_state_fault_level,$(level))))
 $(foreach level,$(SIM_LEVELS),$(eval $(call bench_level,$(level))))
 
 four-state: $(foreach level,$(SIM_LEVELS),$(SIM_OUT)/four_state_$(level)/passed)
 
+four-state-eco: $(foreach level,$(SIM_LEVELS),$(SIM_OUT)/eco/four_state_$(level)/passed)
+
 four-state-fault: $(foreach level,$(SIM_LEVELS),$(FAULT_COPY)/$(level).failed)
 
 sim-bench: $(foreach level,$(SIM_LEVELS),$(SIM_OUT)/bench_$(level)/passed)
 
-.PHONY: four-state four-state-fault sim-bench
+.PHONY: four-state four-state-eco four-state-fault sim-bench
