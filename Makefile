@@ -88,25 +88,41 @@ ci:
 	$(MAKE) nocase-check
 	$(MAKE) equiv-slice equiv-top
 
-# Sign-off: both levels to GDS, the whole command at each level (the slice
-# first, since the top's levels check reads its run), and the project's own
-# checks: flat timing, the targets, scan shift through every chain, the
-# four-state runs and equivalence. Every part runs, and the target fails at
-# the end if one failed.
+# Sign-off: both levels of the frozen and the ECO build to GDS, the whole
+# command at each level (each slice first, since its top's levels check
+# reads the slice's run), and the project's own checks on both builds:
+# flat timing, the targets, scan shift through every chain, the four-state
+# runs and equivalence. Every part runs, and the target fails at the end if
+# one failed. SIGNOFF_FLAGS goes to every whole run (--release, say).
+SIGNOFF_FLAGS ?=
+
 signoff-slice: flow
-	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) -j 4
+	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
 
 signoff-top: flow signoff-slice
-	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) -j 4
+	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+
+signoff-slice-eco: eco
+	$(SIGNOFF) run signoff/lme_slice_eco.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+
+signoff-top-eco: eco signoff-slice-eco
+	$(SIGNOFF) run signoff/monviso_lme_eco.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
 
 OWN_CHECKS := flat-timing target-checks scan-flush-slice scan-flush-top four-state equiv-slice equiv-top
+OWN_CHECKS_ECO := flat-timing-eco target-checks-eco scan-flush-slice-eco scan-flush-top-eco four-state-eco \
+	equiv-slice-eco equiv-top-eco
 
+own-checks: $(OWN_CHECKS)
+own-checks-eco: $(OWN_CHECKS_ECO)
+
+# One whole run at a time, since each takes most of the machine's memory
 signoff:
-	$(MAKE) flow
-	$(MAKE) -k signoff-top $(OWN_CHECKS)
+	$(MAKE) flow eco
+	$(MAKE) -j 1 -k signoff-top signoff-top-eco $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 
 .PHONY: bench-check bench-check-slice bench-check-top early-check floorplan-check route-check \
-	route-check-slice route-check-top nocase-check signoff signoff-slice signoff-top
+	route-check-slice route-check-top nocase-check signoff signoff-slice signoff-top signoff-slice-eco \
+	signoff-top-eco own-checks own-checks-eco
 
 clean:
 	rm -rf $(CLEAN_DIRS)
