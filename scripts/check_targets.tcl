@@ -20,7 +20,7 @@ set lefs [concat [list $tech_lef] $cell_lefs]
 if {$level eq "lme_slice"} {
   set lefs [concat $lefs $macro_lefs]
 } else {
-  lappend lefs $build/lme_slice/abstract/lme_slice.lef
+  lappend lefs [expr {[info exists ::env(CHECK_SLICE_LEF)] ? $::env(CHECK_SLICE_LEF) : "$build/lme_slice/abstract/lme_slice.lef"}]
 }
 foreach file [concat $lefs [list $def_file]] {
   if {![file readable $file]} {

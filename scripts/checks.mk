@@ -177,12 +177,12 @@ ECO_CLOCK_CHECKS := $(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),
 $(CHECKS_ECO)/targets_lme_slice/inputs: $(CHECK_ECO_SLICE)/final.def scripts/check_targets.tcl flow/common.tcl FORCE
 	$(call stamp,$(CHECK_ECO_SLICE)/final.def scripts/check_targets.tcl flow/common.tcl $(wildcard sdc/lme_slice.*.sdc),$(CHECK_OPENROAD_VERSION))
 
-$(CHECKS_ECO)/targets_monviso_lme/inputs: $(CHECK_ECO_TOP)/final.def $(SLICE_LEF) scripts/check_targets.tcl flow/common.tcl FORCE
-	$(call stamp,$(CHECK_ECO_TOP)/final.def $(SLICE_LEF) scripts/check_targets.tcl flow/common.tcl $(wildcard sdc/monviso_lme.*.sdc),$(CHECK_OPENROAD_VERSION))
+$(CHECKS_ECO)/targets_monviso_lme/inputs: $(CHECK_ECO_TOP)/final.def $(CHECK_ECO_SLICE)/abstract/lme_slice.lef scripts/check_targets.tcl flow/common.tcl FORCE
+	$(call stamp,$(CHECK_ECO_TOP)/final.def $(CHECK_ECO_SLICE)/abstract/lme_slice.lef scripts/check_targets.tcl flow/common.tcl $(wildcard sdc/monviso_lme.*.sdc),$(CHECK_OPENROAD_VERSION))
 
 $(CHECKS_ECO)/targets_%/passed: $(CHECKS_ECO)/targets_%/inputs
 	$(call run,targets_$*,CHECK_LEVEL=$* CHECK_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/$*_eco/final.def \
-		$(CHECK_OPENROAD) scripts/check_targets.tcl)
+		CHECK_SLICE_LEF=$(CHECK_ECO_SLICE)/abstract/lme_slice.lef $(CHECK_OPENROAD) scripts/check_targets.tcl)
 	@touch $@
 
 # Floorplan and scan targets, with the die, pins and macros of the frozen database

@@ -25,6 +25,14 @@ command = "python3 scripts/check_nocase.py $build/lme_slice_eco/final.v"
 says = "FAIL nocase"
 needs = ["$build/lme_slice_eco/final.v"]
 
+# The floorplan check holds every SRAM to its frozen place
+[[fault]]
+name = "sram_moved"
+build = "python3 tests/faults/move_sram.py $build/lme_slice_eco/final.def $build/lme_slice_eco/final.def"
+command = "env FLOORPLAN_LEVEL=lme_slice FLOORPLAN_DEF=$build/lme_slice_eco/final.def FLOORPLAN_FROZEN_DEF=$build/lme_slice/final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL frozen_macros"
+needs = ["$build/lme_slice_eco/final.def", "$build/lme_slice/final.def"]
+
 # Pin order and boundary budgets handed to chip integration
 [[rebuilt]]
 committed = "handoff/lme_slice_pins.txt"
