@@ -34,10 +34,10 @@ index 18f89f7..9ac4c02 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/lme_slice_tb.sv b/tb/lme_slice_tb.sv
-index a11dc5f..ba8e34a 100644
+index 3d3fd08..16935d8 100644
 --- a/tb/lme_slice_tb.sv
 +++ b/tb/lme_slice_tb.sv
-@@ -817,6 +817,80 @@ module lme_slice_tb;
+@@ -828,6 +828,80 @@ module lme_slice_tb;
      drain(40000);
    endtask
  
@@ -118,7 +118,7 @@ index a11dc5f..ba8e34a 100644
    // Watchdog
    initial begin
      #(period_ns * 200000.0);
-@@ -836,21 +910,37 @@ module lme_slice_tb;
+@@ -847,21 +921,37 @@ module lme_slice_tb;
        repeat (5) @(posedge core_clk);
        run_loads();
      end else begin
@@ -754,10 +754,10 @@ index 0adaf12..2f10376 100644
 +
  endpackage
 diff --git a/tb/monviso_lme_tb.sv b/tb/monviso_lme_tb.sv
-index dcf074c..223a169 100644
+index 4e76723..b2ca679 100644
 --- a/tb/monviso_lme_tb.sv
 +++ b/tb/monviso_lme_tb.sv
-@@ -1594,6 +1594,65 @@ module monviso_lme_tb;
+@@ -1662,6 +1662,65 @@ module monviso_lme_tb;
      ready_percent = 100;
    endtask
  
@@ -823,7 +823,7 @@ index dcf074c..223a169 100644
    // Watchdog
    initial begin
      #(period_ns * 600000.0);
-@@ -1632,6 +1691,7 @@ module monviso_lme_tb;
+@@ -1700,6 +1759,7 @@ module monviso_lme_tb;
        "crossings": run_crossings();
        "random": run_random();
        "banks": run_banks();
