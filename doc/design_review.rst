@@ -7,8 +7,8 @@ the plan against the requirements. Each row gives the failing case, its
 severity, what was done, and the test or run that covers it. Runs are named as
 the testbench's plusargs (``top:`` for the engine's bench, ``slice:`` for the
 slice's) or by their record under runs/. Every bench run named here passed in
-the whole sign-off runs of both levels in the third pass
-(runs/2026-12-24-third-pass.rst).
+the whole sign-off runs of both levels in the third pass (run record
+*Third pass: top grid and the M4.S.2 markers*).
 
 First review
 ------------
@@ -54,7 +54,7 @@ First review
        ``utilization`` (62.3%, ``make target-checks``), the placement and
        routing checks of the slice's whole sign-off run (third pass), and
        every bank's compare paths meeting setup at SS
-       (runs/2026-12-25-worst-paths.rst)
+       (run record *Worst paths of the frozen build*)
    * - R5
      - The port registers at the south and north ends did not share one clock
        arrival.
@@ -63,7 +63,7 @@ First review
        ends.
      - the clock check ``top/ends`` of ``make target-checks``
        (``scripts/check_clocks.tcl``): ingress and match registers 4.1 ps
-       apart at SS in the third pass (runs/2026-12-24-third-pass.rst); and
+       apart at SS in the third pass; and
        the top's sign-off ``clocks`` check, port registers within 9.1 ps of
        their mean at SS
    * - R6
@@ -240,6 +240,55 @@ change, and the review's cases are D3 to D8.
      - The specification gives the change's form: a letter test on the
        history byte only, which arrives about 165 ps earlier.
      - before the change, the compare slacks of every bank at SS
-       (runs/2026-12-25-worst-paths.rst: needle reads +5.3 to +15.7 ps,
-       history reads +133.0 to +161.5 ps); after it, the sign-off run of the
-       ECO slice (``signoff/lme_slice_eco.toml``), not yet run
+       (record of the frozen build's worst paths: needle reads +5.3 to +15.7 ps,
+       history reads +133.0 to +161.5 ps); after it, needle reads +3.3 to +21.2 ps and
+       history reads +66.1 to +101.9 ps in the ECO slice, and its whole
+       sign-off run (``signoff/lme_slice_eco.toml``) passed with setup
+       +2.6 ps at SS
+
+Case-insensitive compare
+------------------------
+
+The case-insensitive compare changes function, so it was reviewed in the same
+way, against the requirements and the specification's section on the change
+alone. The review's cases are E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - E1
+     - The list of non-letter pairs that differ only in bit 5 left out
+       ``8'h00`` to ``8'h1f`` against ``8'h20`` to ``8'h3f``. A letter test
+       without its bit-6 term takes ``8'h01`` for a letter, so the needle
+       byte ``8'h21`` matches the stream byte ``8'h01`` under ``nocase``,
+       and a test plan built from the list passes it.
+     - moderate
+     - Fixed: the specification lists those pairs too.
+     - slice and engine ``test=nocase`` of the ECO build, which meet every
+       byte that is not a letter with its bit-5 partner
+   * - E2
+     - The section did not say which descriptor bit is ``nocase``, so a
+       driver could set another reserved bit and find no match of "ERROR"
+       for the needle "error".
+     - moderate
+     - Fixed: the section names bit 9 of a descriptor and refers to the
+       interface document's format.
+     - slice and engine ``test=nocase``, whose descriptors set bit 9
+   * - E3
+     - The section named no register that brings the flag to the compare
+       for every word of a job. Were it dropped in the frozen netlist, the
+       ECO would need new flops, which the frozen clock tree forbids.
+     - moderate
+     - The frozen slice already carries the flag in the candidate, the queue
+       entry and the job, and registers it in each bank's compare beside the
+       byte mask for every word; the section now says so, and the ECO adds
+       no register.
+     - the nocase path check (``scripts/check_nocase.py``, the sign-off
+       fault ``nocase_tied``) on the ECO netlist, and the ECO sign-off's
+       frozen clock tree

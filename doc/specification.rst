@@ -423,7 +423,7 @@ built to 20 ps of skew every port register stays within 30 ps of the common
 mean.
 
 The arrivals below come from the top's extracted timing in the run recorded
-in ``runs/2026-12-24-third-pass.rst`` (the project's clock check on the
+in the run record *Third pass: top grid and the M4.S.2 markers* (the project's clock check on the
 final netlists with extracted parasitics).
 
 .. list-table:: Mean clock arrival at the top, extracted, ``func``
