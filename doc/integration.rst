@@ -73,8 +73,8 @@ views must also be the ones that the top's sign-off read.
 
 The ECO top takes each file from the ECO build where there is one and from
 the frozen top otherwise, and its manifest names the source of each. The
-frozen folders were built from the third-pass build. The ECO folders have not
-been built yet.
+frozen folders were built from the third-pass build, the ECO folders from
+the ECO build of the run record *ECO: case-insensitive compare*.
 
 The level SDC files source the sign-off command's helper for the port
 budgets' reference (``at_mean_arrival``), so a chip flow that reads them needs
@@ -421,6 +421,37 @@ Case-insensitive compare (ECO)
 
 The ECO adds the case-insensitive compare to each verify bank's compare, on
 the frozen slice. The outline, pins, macro places and clock tree stay as
-frozen, so its pins, their order and its budgets do not change, and the top
-takes the ECO slice in its four places with the ECO slice's timing views. Its hand-off folders lie
+frozen, so the slice's pins, their order and its budgets do not change, and
+the top takes the ECO slice in its four places with the ECO slice's timing
+views. The top's own database is the frozen one. The hand-off folders lie
 under ``build/handoff/eco``.
+
+For each of the 64 bytes the ECO adds a letter test on the history byte and
+one gate after the bit-5 compare gate, and one flag buffer a bank: 470 cells,
+and 8 more from repair. The ECO slice's sign-off counts 478 cells added, none
+removed, 23 resized, 6 moved and 1,310 nets routed again, with ports, pins,
+pin order, outline and clock tree unchanged (run record *ECO:
+case-insensitive compare*). Its figures, from the ECO slice's whole sign-off
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO slice
+     - frozen slice
+   * - setup at SS, func
+     - +2.6 ps
+     - +2.5 ps
+   * - hold at FF, func
+     - +10.9 ps
+     - +10.9 ps
+   * - static drop VDD / VSS
+     - 0.710% / 0.726%
+     - 0.709% / 0.725%
+   * - power (test=rate, TT)
+     - 254.99 mW
+     - 254.87 mW
+   * - worst compare paths at SS, needle / history
+     - +3.3 / +66.1 ps
+     - +5.3 / +133.0 ps

@@ -203,5 +203,36 @@ figure is an estimate.
      - 0
      - 0
      - 222,925
+   * - `ECO trial without flag buffers <2026-12-25-eco.rst>`_, func
+     - ECO slice
+     - ECO stage, extracted
+     - -220.1
+     - -1.3
+     - +12.0
+     - 0
+     - 0
+     - 33,933
+   * - `ECO <2026-12-25-eco.rst>`_, func
+     - ECO slice
+     - GDS, whole sign-off run (PASS)
+     - +3.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,935
+   * - `ECO <2026-12-25-eco.rst>`_, shift
+     - ECO slice
+     - GDS, whole sign-off run (PASS)
+     - +2,685.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 33,935
 
 Area is the design area that the flow reports (cells and macros), in um2.
+
+Records without a layout run: `mutant survivors of the third pass
+<2026-12-25-mutants.rst>`_, `worst paths of the frozen build
+<2026-12-25-worst-paths.rst>`_.
