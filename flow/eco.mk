@@ -119,3 +119,24 @@ final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(
 eco: final-top-eco handoff-views-eco
 
 CLEAN_DIRS += $(ECO_SLICE) $(ECO_TOP)
+
+# The ECO top keeps the frozen top's layout
+# The sign-off command's frozen check will not compare a layout with itself,
+# so this check stands in for it: the ECO top's database, DEF, netlist and
+# parasitics must equal the frozen top's byte for byte, and the check must
+# fail on a copy with one cell moved.
+ECO_TOP_SAME := $(BUILD)/checks/eco/top_unchanged
+
+$(ECO_TOP_SAME)/passed: $(ECO_TOP)/final.def FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	for file in $(ECO_TOP_FILES); do \
+	  cmp $(TOP)/$$file $(ECO_TOP)/$$file || { echo "FAIL top_unchanged: $$file differs from the frozen top"; exit 1; }; \
+	done
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(ECO_TOP)/final.def > $(@D)/moved.def
+	! cmp -s $(TOP)/final.def $(@D)/moved.def || { echo "FAIL top_unchanged: the moved copy was not told apart"; exit 1; }
+	@echo "PASS top_unchanged: $(ECO_TOP_FILES) equal the frozen top's, and a copy with one cell moved differs"
+	@touch $@
+
+.PHONY: eco-top-unchanged
+eco-top-unchanged: $(ECO_TOP_SAME)/passed

@@ -5,7 +5,9 @@ The case-insensitive compare was built as an ECO on the frozen slice's final
 database (``make eco``, stage ``flow/eco/nocase.tcl``), and the ECO slice and
 then the ECO top were judged by whole sign-off runs of their own
 configurations (``-j 8 --record``). The frozen build is that of the third
-pass; its RTL, scripts and databases are unchanged.
+pass; its RTL, scripts and databases are unchanged. The ECO top is the frozen
+top's database, timed with the ECO slice's views, with the ECO slice's GDS
+merged into its four places.
 
 The stage
 ---------
@@ -181,3 +183,62 @@ Own checks on the ECO build
      - pass at both levels
    * - equivalence with the ECO RTL
      - slice proved in 58 s, top proved in 13 s
+
+Top sign-off
+------------
+
+The whole run of ``signoff/monviso_lme_eco.toml`` (commit ``4f2e94c``, with
+the ECO's tests in both benches) passed 29 checks and failed one, in 98
+minutes. An earlier try of the same run, beside a CI run, was stopped by the
+machine running out of memory, and a second was stopped by hand for the same
+reason.
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 14 s
+           error run: frozen.start is the final layout itself
+   PASS  drc          3 of 3 items passed, 5887 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL monviso_lme_eco (not signed off): 29 passed; failed: frozen
+
+The ECO top keeps the frozen top's layout byte for byte, since the ECO slice's
+pins, outline and views leave it nothing to change, so the command has no
+change to measure and stops. The item now stands in ``signoff/pending`` as a
+tool row, and ``make eco-top-unchanged`` stands in for it: the ECO top's
+database, DEF, netlist and parasitics equal the frozen top's, and a copy with
+one cell moved is told apart. The floorplan check also holds the ECO top's
+die, pins and slice places to the frozen DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO top
+     - frozen top (third pass)
+   * - setup func SS / TT / FF (ps)
+     - +10.7 / +97.1 / +137.1
+     - +10.7 / +97.1 / +137.0
+   * - hold func SS / TT / FF (ps)
+     - +25.2 / +15.7 / +5.5
+     - +25.2 / +15.7 / +5.5
+   * - shift setup SS (ps)
+     - +227.7
+     - +227.7
+   * - static drop VDD / VSS
+     - 1.22% / 1.50%
+     - 1.22% / 1.50%
+   * - power
+     - 1,044 mW
+     - 1,044 mW
+   * - DRC, LVS
+     - 0 markers (504 of 2520 windows), LVS pass
+     - 0 markers, LVS pass
+   * - levels
+     - the ECO slice's run says PASS
+     - the slice's run says PASS
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 18 of 20
+
+Not run: the release runs of either build, and other draws of the DRC
+windows for the ECO build.
