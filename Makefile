@@ -41,52 +41,91 @@ include flow/slice.mk
 
 flow: $(FLOW_TARGETS)
 
-# Checks of CI: the bench with coverage and mutants at both levels, the flow
-# through routing and GDS, the sign-off command's early check of each placed
-# level and its layout and slack checks of each routed level, the floorplan
+# Checks of CI: the bench with coverage and mutants at both levels, of the
+# frozen sources and of the ECO's patched copy, the flow through routing and
+# GDS, the sign-off command's early check of each placed level and its
+# layout, routing and slack checks of each routed level, the floorplan
 # targets, the nocase path and the equivalence of each level's last netlist.
 # Each sign-off run has its own output folder, because a run empties its
 # folder. A miss that signoff/pending lists leaves a run open, not failed.
 SIGNOFF := signoff
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-ROUTE_CHECKS ?= placement,macros,grid,routing,slack
+LAYOUT_CHECKS ?= placement,macros,grid,slack
+
+# The flow, the top's routing check and the checks of the routed slice are
+# the longest paths. The bench checks wait on nothing and run at the lowest
+# priority, so that they take only the cores that those paths leave free. At
+# nice 5 a bench thread still gets a quarter of a core that it shares with a
+# layout stage.
+CI_JOBS ?= 16
+LOW_PRIORITY := nice -n 19
 
 bench-check-slice:
-	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/lme_slice.bench
+	$(LOW_PRIORITY) $(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/lme_slice.bench
 
 bench-check-top:
-	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/monviso_lme.bench
+	$(LOW_PRIORITY) $(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/monviso_lme.bench
 
-bench-check: bench-check-slice bench-check-top
+bench-check-slice-eco: eco-src
+	$(LOW_PRIORITY) $(SIGNOFF) run signoff/lme_slice_eco.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/lme_slice_eco.bench
 
-early-check: place-slice place-top
-	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --early $(BUILD)/lme_slice/place.def --out $(BUILD)/signoff/lme_slice.early
-	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --early $(BUILD)/monviso_lme/place.def --out $(BUILD)/signoff/monviso_lme.early
+bench-check-top-eco: eco-src
+	$(LOW_PRIORITY) $(SIGNOFF) run signoff/monviso_lme_eco.toml -D build=$(BUILD) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/monviso_lme_eco.bench
 
-floorplan-check: place-slice place-top
+bench-check: bench-check-slice bench-check-top bench-check-slice-eco bench-check-top-eco
+
+# Early checks and floorplan targets on each placed level
+early-check-slice: $(SLICE)/place.odb
+	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --early $(SLICE)/place.def -j 6 --out $(BUILD)/signoff/lme_slice.early
+
+early-check-top: $(TOP)/place.odb
+	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --early $(TOP)/place.def -j 6 --out $(BUILD)/signoff/monviso_lme.early
+
+early-check: early-check-slice early-check-top
+
+floorplan-check-slice: $(SLICE)/place.odb
 	FLOORPLAN_LEVEL=lme_slice FLOORPLAN_BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+floorplan-check-top: $(TOP)/place.odb
 	FLOORPLAN_LEVEL=monviso_lme FLOORPLAN_BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-route-check-slice: final-slice
-	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff/lme_slice.route
+floorplan-check: floorplan-check-slice floorplan-check-top
 
-route-check-top: flow
-	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --only $(ROUTE_CHECKS) --out $(BUILD)/signoff/monviso_lme.route
+# Routed checks, as soon as a level's final database is written. They read
+# the DEF, the netlists and the slice's views, not the GDS. The routing
+# check is the longest (13 to 15 minutes a level) and gets a run of its own.
+# The other checks get 3 sessions a level, because with 6 the slice's timing
+# sessions beside both routing checks took the CI to 42 GB.
+route-check-slice-routing: $(SLICE)/final.def
+	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --only routing -j 4 --out $(BUILD)/signoff/lme_slice.routing
+
+route-check-slice-layout: $(SLICE)/final.def
+	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) --only $(LAYOUT_CHECKS) -j 3 --out $(BUILD)/signoff/lme_slice.route
+
+route-check-top-routing: $(TOP)/final.def
+	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --only routing -j 4 --out $(BUILD)/signoff/monviso_lme.routing
+
+route-check-top-layout: $(TOP)/final.def
+	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) --only $(LAYOUT_CHECKS) -j 3 --out $(BUILD)/signoff/monviso_lme.route
+
+route-check-slice: route-check-slice-routing route-check-slice-layout
+
+route-check-top: route-check-top-routing route-check-top-layout
 
 route-check: route-check-slice route-check-top
 
 # The nocase flag reaches a kept register in every bank of the routed slice
-nocase-check: final-slice
-	python3 scripts/check_nocase.py $(BUILD)/lme_slice/final.v
+nocase-check: $(SLICE)/final.def
+	python3 scripts/check_nocase.py $(SLICE)/final.v
 
-# The benches run beside the flow, and the two levels' routed checks side by side
+# One graph: every check starts as soon as its inputs exist. It goes on past
+# a failure, so that one run reports every check that fails.
+CI_CHECKS := flow bench-check early-check floorplan-check route-check nocase-check equiv-slice $(EQUIV_TOP)/result.txt
+
+ci-checks: $(CI_CHECKS)
+
 ci:
-	$(MAKE) -j 3 bench-check-slice bench-check-top flow
-	$(MAKE) early-check
-	$(MAKE) floorplan-check
-	$(MAKE) -j 2 route-check-slice route-check-top
-	$(MAKE) nocase-check
-	$(MAKE) equiv-slice equiv-top
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
 
 # Sign-off: both levels to GDS, the whole command at each level (the slice
 # first, since the top's levels check reads its run), and the project's own
@@ -105,8 +144,10 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) -k signoff-top $(OWN_CHECKS)
 
-.PHONY: bench-check bench-check-slice bench-check-top early-check floorplan-check route-check \
-	route-check-slice route-check-top nocase-check signoff signoff-slice signoff-top
+.PHONY: bench-check bench-check-slice bench-check-top bench-check-slice-eco bench-check-top-eco \
+	early-check early-check-slice early-check-top floorplan-check floorplan-check-slice floorplan-check-top \
+	route-check route-check-slice route-check-top route-check-slice-routing route-check-slice-layout \
+	route-check-top-routing route-check-top-layout nocase-check ci-checks signoff signoff-slice signoff-top
 
 clean:
 	rm -rf $(CLEAN_DIRS)
