@@ -19,58 +19,94 @@ block and APB band at the north end.
 
 ## Status
 
-Both levels are **signed off**: the whole sign-off run of the slice
-`lme_slice` and then that of the engine `monviso_lme`, with the slice's
-views, each ended SIGNOFF PASS, and `signoff/pending` is empty. The RTL is
-frozen at commit `3845d51`; after freeze an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+There are two builds. The **frozen** build is the design as signed off at RTL
+freeze (commit `3845d51`). The **ECO** build adds the case-insensitive compare
+as an ECO on the frozen slice's final database (`flow/eco/nocase.tcl`), with
+its RTL and test changes as patches in `eco/` that make applies to a copy of
+the sources.
 
-The figures below come from commit `f553a92` (flow and constraints of
-`08e345b`; later commits change only comments, documents and the project's
-own checks), built once and recorded in `runs/2026-12-24-third-pass.rst`;
-the signed-off figures of both levels are in `runs/signoff.csv`. A clean CI
-run of `f5c7bd5` passed.
+- Frozen build: **signed off**. The whole sign-off runs of `lme_slice` and
+  then `monviso_lme` ended SIGNOFF PASS on one build of `f553a92` (run record
+  *Third pass*). Since then its RTL, layout scripts and databases are unchanged. The
+  limits gained goals at freeze (slice die at most 54,431 um2 and the
+  alternating candidate rate at least 2.0, top die at most 249,877 um2),
+  which pass in `--only` runs of the placement, bench and goal checks; the
+  benches gained tests for the mutant survivors (record *Mutant survivors of
+  the third pass*).
+- ECO build: the slice's whole sign-off run of `signoff/lme_slice_eco.toml`
+  ended **SIGNOFF PASS** (record *ECO: case-insensitive compare*), and a
+  second run of its bench, coverage, mutant, gate-simulation and fault checks
+  with the ECO's own test passed. The ECO top's whole run of `signoff/monviso_lme_eco.toml`, with the
+  ECO slice's views and GDS in its four places, passed 29 checks and failed
+  only `frozen`: the ECO top keeps the frozen top's layout byte for byte, and
+  the command will not compare a layout with itself. That item stands in
+  `signoff/pending` as a tool row, with `make eco-top-unchanged` in its place,
+  so the ECO top is **open**, not signed off.
+- Release 1.0 is **not declared**: the release run (`make signoff` from a
+  clean checkout with `SIGNOFF_FLAGS=--release`, four whole runs) has not been
+  made.
+
+The frozen figures below come from commit `f553a92`, recorded in the run
+record *Third pass*; the ECO figures come from the ECO slice's whole run on
+`b4f92df` and the ECO top's on `4f2e94c`, both recorded in the ECO record. Both levels' and both builds' recorded figures are in
+`runs/signoff.csv`. The one-graph CI passed on a clean clone of `83d4697` in 36 minutes (run record *CI time*).
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps at SS, hold +10.9 ps at FF (sign-off); shift +2,711.7 ps (sign-off) | slice sign-off run |
-| core clock, top | 666.7 ps | setup +10.7 ps at SS, hold +5.5 ps at FF (sign-off, slices by their views); shift +227.7 ps (sign-off) | top sign-off run |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps, hold +9.2 ps | `make flat-timing` |
-| ingress rate | 32 bytes a cycle | 32.00 | engine bench, `test=workload` |
-| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | slice bench, `test=latency` |
-| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | floorplan check |
-| top die | | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | top final layout |
-| channels between slices | at most 10 um | 6.060 um | floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | sign-off size |
-| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | clock checks |
-| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | clock checks |
-| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | sign-off runs |
-| power | | slice 254.87 mW, engine 1,044 mW | sign-off runs |
-| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 18 of 20 | sign-off mutants |
+| target | specification | frozen build | ECO build | from |
+|---|---|---|---|---|
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | slice sign-off runs |
+| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | top sign-off runs |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | `make flat-timing`, `make flat-timing-eco` |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | ECO benches `test=nocase`, `make path-reports` |
+| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | ECO slice sign-off (`frozen`, goals) |
+| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | engine bench, `test=workload` |
+| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | slice bench, `test=latency` |
+| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | slice bench |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | floorplan check |
+| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | top final layout |
+| channels between slices | at most 10 um | 6.060 um | the same | floorplan check |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | sign-off size, target checks |
+| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | clock checks |
+| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | clock checks |
+| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | floorplan check |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | sign-off runs |
+| power | | slice 254.87 mW, engine 1,044 mW | slice 254.99 mW, engine 1,044 mW | sign-off runs |
+| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | sign-off mutants |
 
-Closed: RTL freeze, both levels routed and streamed to GDS, the slice's drop
-(M5 straps at 3.6 um), the top's drop (M7 straps at 5 um), the supply vias
-beside the SRAM pins (an ECO stage on the routed slice), the GDS merge of the
-mirrored slices, the whole sign-off runs of both levels (PASS, recorded),
-flat timing and the project's target, scan, four-state and equivalence
-checks, and CI through routing and equivalence.
+Closed: RTL freeze, both levels routed and streamed to GDS and signed off in
+the frozen build, the ECO stage on the frozen slice with its sign-off, the
+project's own checks on both builds (flat timing, targets, floorplan held to
+the frozen databases, scan flush, four-state, equivalence), the hand-off
+folders (`make handoff`), the integration notes, and the worst-path records.
 
 Open:
 
+- the ECO top's `frozen` check (a tool row in `signoff/pending`): the
+  command stops on a start layout equal to the final one, and
+  `make eco-top-unchanged` stands in for it;
+- release 1.0: the release run of both builds at both levels has not been
+  made, so no figure here comes from a release run, and `make handoff` has
+  been run on the working build, not yet from a clean checkout;
+- CI takes 36 minutes (the run of `83d4697`) against its 30-minute aim; the
+  same run without the ECO's bench checks took 30 minutes, but those checks
+  belong in CI, so the aim is not met;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
-  504 of 2520 at the top); three other draws of the slice's windows and one
-  of the top's passed, but the windows that no draw took are not checked;
+  504 of 2520 at the top). The draws that have passed are the slice's seeds
+  1 to 4 (frozen; the ECO slice seed 1) and the top's seeds 1 and 2; the
+  windows that no draw took are not checked;
 - every timing figure rests on the SRAMs' typical-only views;
-- CI took 40 minutes on an idle machine (the run of `f5c7bd5`) against its
-  30-minute aim, mostly the two mutant runs and the sign-off command's routed
-  checks.
+- the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
+  bit 1 of a `next_tag` reset value) are shown to change no output but stay
+  survivors in the command's count, and other draws (`--seed 2` to `4`) of the
+  ECO slice leave survivors outside the compare that have no test yet;
+- a compare that leaves bit 7 of a byte out of the exact part was caught only
+  once the ECO's test met each byte with one bit flipped; the frozen benches
+  have no such stream, so the frozen compare may have the same gap (found by
+  reasoning, not run).
 
 ## Documents
 
@@ -80,6 +116,8 @@ Open:
 | `doc/interface.rst` | ports, registers, record formats and order, resets, and the outcome where requests meet |
 | `doc/constraints.rst` | clocks, port budgets of both levels and the reasons of every exception |
 | `doc/design_review.rst` | the review findings, what was done, and the test or run that covers each |
+| `doc/integration.rst` | hand-off folders, slice places, pins, clocks, resets, scan, supplies, budgets, the ECO and the SRAM views' limits |
+| `eco/` | the ECO's RTL and model patch and its test patch, applied to a copy of the sources by `make eco-src` |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions, and which runs each step |
 
@@ -89,19 +127,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels beside the flow, which builds both levels to GDS; the command's
-early check of constraints and taps on each placed level; the floorplan target
-script; the command's placement, macro, grid, routing and slack checks on both
-routed levels; the check that the `nocase` flag reaches every bank of the
-routed slice; and the proof that each level's last netlist equals its RTL.
+It runs, as one make graph in which each check starts once its inputs exist,
+the sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, for the frozen sources and for the ECO's patched copy, beside the
+flow, which builds both levels to GDS; the command's early check of
+constraints and taps on each placed level; the floorplan target script; the
+command's placement, macro, grid, routing and slack checks on both routed
+levels; the check that the `nocase` flag reaches every bank of the routed
+slice; and the proof that each level's last netlist equals its RTL. The ECO's
+layout stage and its checks run only in `make signoff`.
 `make flow` builds both levels, and stage targets such as `make place-slice` or
 `make route-top` build one stage of one level; each stage reruns only when the
-content of its inputs changes. `make signoff` builds everything, runs the whole
-sign-off command at the slice and then at the top, and then the project's own
-checks (`flat-timing`, `target-checks`, `scan-flush-slice`, `scan-flush-top`,
-`four-state`, `equiv-slice`, `equiv-top`). `build/` may be a link to a cache
-folder.
+content of its inputs changes. `make eco` builds the ECO build from the frozen
+one: the patched sources, the ECO stage on the frozen slice's final database,
+the ECO slice's views and GDS, and the ECO top's timing and GDS. `make signoff`
+builds both builds, runs the whole sign-off command on `lme_slice`,
+`monviso_lme`, `lme_slice_eco` and `monviso_lme_eco` (each slice before its
+top; `SIGNOFF_FLAGS=--release` gives the release bars), and then the project's
+own checks of both builds (`own-checks`, `own-checks-eco`: flat timing,
+targets, floorplan, scan flush, four-state, equivalence). `make handoff`
+fills `build/handoff` after `make signoff`, and `make path-reports` lists the
+worst paths. `build/` may be a link to a cache folder.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
