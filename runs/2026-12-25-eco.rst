@@ -99,6 +99,10 @@ The figures come from ``make path-reports`` on both builds (slice alone;
 flat timing gives the same slacks in all four copies). The history side lost
 about 70 ps to the letter test and kept more than 66 ps.
 
+.. image:: pictures/lme_slice_eco_final.png
+   :width: 200
+   :alt: routed ECO slice
+
 Slice sign-off
 --------------
 
