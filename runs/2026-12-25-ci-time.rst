@@ -137,3 +137,9 @@ by minutes.
 The ECO's layout stage is not in CI. It would start at the slice's final
 database and take 10 to 15 minutes with 4 threads, beside both routing
 checks, in a run that is already over the aim.
+
+A third clean run, of ``17f4d49`` (the same CI graph, merged with the ECO
+build and its checks), passed every check in 25:16 with no other work on the
+machine (``.ci/run`` from 08:00:05 to 08:25:21). The spread between 25 and 36
+minutes for the same graph matches the run-to-run noise noted above, so the
+aim is met on an idle machine in this run and missed in the earlier one.
