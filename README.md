@@ -48,7 +48,7 @@ the sources.
 
 The frozen figures below come from commit `f553a92`, recorded in the run
 record *Third pass*; the ECO figures come from the ECO slice's whole run on
-`b4f92df` and the ECO top's on `4f2e94c`, both recorded in the ECO record. Both levels' and both builds' recorded figures are in
+`b4f92df` and the ECO top's on `4f2e94c`, both recorded in the ECO record; the ECO build's flat timing, target, floorplan and compare-path figures come from `make own-checks-eco` and `make path-reports` on that same ECO layout (its stage and inputs are unchanged since `b4f92df`). The frozen engine's 20 of 20 control mutants come from an `--only` run of the bench, coverage and mutant checks on `c8a35ab` (record *Mutant survivors of the third pass*), and the frozen goals from `--only` runs of the design, bench, placement and goal checks on `7416441` (slice) and `739f5ce` (top), all on the unchanged frozen layout. Both levels' and both builds' recorded figures are in
 `runs/signoff.csv`. A clean CI run of `17f4d49` passed in 25 minutes on an idle machine, and one of `83d4697` with the same graph in 36 minutes (run record *CI time*).
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
