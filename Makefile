@@ -154,10 +154,14 @@ OWN_CHECKS_ECO := eco-top-unchanged flat-timing-eco target-checks-eco scan-flush
 own-checks: $(OWN_CHECKS)
 own-checks-eco: $(OWN_CHECKS_ECO)
 
-# One whole run at a time, since each takes most of the machine's memory
+# Two whole runs side by side (SIGNOFF_RUNS): the frozen and the ECO slice,
+# then each top as soon as its slice's run has ended, then the own checks.
+# A run at -j 4 holds up to about 12 GB in its routing session and 2.7 GB
+# in each timing session; with SIGNOFF_RUNS = 1 they run one at a time.
+SIGNOFF_RUNS ?= 2
 signoff:
 	$(MAKE) flow eco
-	$(MAKE) -j 1 -k signoff-top signoff-top-eco $(OWN_CHECKS) $(OWN_CHECKS_ECO)
+	$(MAKE) -j $(SIGNOFF_RUNS) -k signoff-top signoff-top-eco $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 
 .PHONY: bench-check bench-check-slice bench-check-top bench-check-slice-eco bench-check-top-eco \
 	early-check early-check-slice early-check-top floorplan-check floorplan-check-slice floorplan-check-top \

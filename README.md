@@ -141,8 +141,9 @@ content of its inputs changes. `make eco` builds the ECO build from the frozen
 one: the patched sources, the ECO stage on the frozen slice's final database,
 the ECO slice's views and GDS, and the ECO top's timing and GDS. `make signoff`
 builds both builds, runs the whole sign-off command on `lme_slice`,
-`monviso_lme`, `lme_slice_eco` and `monviso_lme_eco` (each slice before its
-top; `SIGNOFF_FLAGS=--release` gives the release bars), and then the project's
+`monviso_lme`, `lme_slice_eco` and `monviso_lme_eco` (two at a time, each
+slice before its top; `SIGNOFF_RUNS=1` runs one at a time and
+`SIGNOFF_FLAGS=--release` gives the release bars), and then the project's
 own checks of both builds (`own-checks`, `own-checks-eco`: flat timing,
 targets, floorplan, scan flush, four-state, equivalence). `make handoff`
 fills `build/handoff` after `make signoff`, and `make path-reports` lists the
