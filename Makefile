@@ -19,8 +19,8 @@ level_rtl = $(if $(wildcard designs/$(1).json),$(call json_files,designs/$(1).js
 # The file is rewritten only when that changes, so the stage reruns on content, not on dates.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # Run a stage's command into its log, and show the log's end if it fails
