@@ -14,7 +14,13 @@ of commit ``f553a92`` (flow and constraints of ``08e345b``) recorded in the
 run record *Third pass: top grid and the M4.S.2 markers*. The whole sign-off
 runs of both levels on that build ended SIGNOFF PASS, and the project's own
 checks (flat timing, clock arrivals, targets, scan shift, equivalence) passed
-on the same build.
+on the same build. The release run of commit ``1328ad3`` (run record
+*Release 1.0 run*) rebuilt both builds from a clean checkout with the same
+DEF, netlists, parasitics and views byte for byte, and its whole sign-off runs
+and own checks gave the same figures; the folders that it filled with ``make
+handoff`` are the release's hand-off. Its ECO top ended SIGNOFF FAIL on the
+``frozen`` item alone, a tool row in ``signoff/pending`` (the command will not
+compare the ECO top's layout with the frozen top's, which it equals).
 
 Hand-off folders
 ----------------

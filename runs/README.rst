@@ -230,6 +230,42 @@ figure is an estimate.
      - 0
      - 0
      - 33,935
+   * - `release 1.0 <2026-12-25-release.rst>`_, func, sign-off slack
+     - slice
+     - GDS, release run (PASS)
+     - +2.5
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 33,887
+   * - `release 1.0 <2026-12-25-release.rst>`_, func, sign-off slack
+     - ECO slice
+     - GDS, release run (PASS)
+     - +2.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 33,935
+   * - `release 1.0 <2026-12-25-release.rst>`_, func, sign-off slack
+     - top
+     - GDS, release run (PASS)
+     - +10.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 222,925
+   * - `release 1.0 <2026-12-25-release.rst>`_, func, sign-off slack
+     - ECO top
+     - GDS, release run (FAIL on the frozen tool row)
+     - +10.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 222,925
 
 Area is the design area that the flow reports (cells and macros), in um2.
 

@@ -25,41 +25,50 @@ as an ECO on the frozen slice's final database (`flow/eco/nocase.tcl`), with
 its RTL and test changes as patches in `eco/` that make applies to a copy of
 the sources.
 
-- Frozen build: **signed off**. The whole sign-off runs of `lme_slice` and
-  then `monviso_lme` ended SIGNOFF PASS on one build of `f553a92` (run record
-  *Third pass*). Since then its RTL, layout scripts and databases are unchanged. The
-  limits gained goals at freeze (slice die at most 54,431 um2 and the
-  alternating candidate rate at least 2.0, top die at most 249,877 um2),
-  which pass in `--only` runs of the placement, bench and goal checks; the
-  benches gained tests for the mutant survivors (record *Mutant survivors of
-  the third pass*).
-- ECO build: the slice's whole sign-off run of `signoff/lme_slice_eco.toml`
-  ended **SIGNOFF PASS** (record *ECO: case-insensitive compare*), and a
-  second run of its bench, coverage, mutant, gate-simulation and fault checks
-  with the ECO's own test passed. The ECO top's whole run of `signoff/monviso_lme_eco.toml`, with the
-  ECO slice's views and GDS in its four places, passed 29 checks and failed
-  only `frozen`: the ECO top keeps the frozen top's layout byte for byte, and
-  the command will not compare a layout with itself. That item stands in
-  `signoff/pending` as a tool row, with `make eco-top-unchanged` in its place,
-  so the ECO top is **open**, not signed off.
-- Release 1.0 is **not declared**: the release run (`make signoff` from a
-  clean checkout with `SIGNOFF_FLAGS=--release`, four whole runs) has not been
-  made.
+**Release 1.0** is commit `1328ad3`. The release run (`make signoff` with
+`SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty
+build folder; run record *Release 1.0 run*) built both builds to GDS from
+committed files, made the whole sign-off run of each level of each build with
+the release bars, ran the project's own checks of both builds, and then
+`make handoff` filled the hand-off folders. Every figure below comes from that
+run unless its row names another. Later commits change the stage stamp of the
+make files (`1bdc155`, after the release run's top equivalence check stopped
+on two makes writing one stamp file) and documents only.
 
-The frozen figures below come from commit `f553a92`, recorded in the run
-record *Third pass*; the ECO figures come from the ECO slice's whole run on
-`b4f92df` and the ECO top's on `4f2e94c`, both recorded in the ECO record; the ECO build's flat timing, target, floorplan and compare-path figures come from `make own-checks-eco` and `make path-reports` on that same ECO layout (its stage and inputs are unchanged since `b4f92df`). The frozen engine's 20 of 20 control mutants come from an `--only` run of the bench, coverage and mutant checks on `c8a35ab` (record *Mutant survivors of the third pass*), and the frozen goals from `--only` runs of the design, bench, placement and goal checks on `7416441` (slice) and `739f5ce` (top), all on the unchanged frozen layout. Both levels' and both builds' recorded figures are in
-`runs/signoff.csv`. A clean CI run of `17f4d49` passed in 25 minutes on an idle machine, and one of `83d4697` with the same graph in 36 minutes (run record *CI time*).
+- Frozen build: **signed off** at the release bars. `lme_slice` and then
+  `monviso_lme` ended SIGNOFF PASS in the release run.
+- ECO build: the slice is **signed off** at the release bars (`lme_slice_eco`
+  ended SIGNOFF PASS in the release run). The ECO top is **open**: its release
+  run passed 30 checks and failed only `frozen`, which stands in
+  `signoff/pending` as a tool row. The ECO top keeps the frozen top's layout
+  byte for byte, and the command stops with "frozen.start is the final layout
+  itself" instead of finding no change; a release run allows no open item.
+  `make eco-top-unchanged` stands in (the ECO top's database, DEF, netlist
+  and parasitics equal the frozen top's), and the floorplan check holds its
+  die, pins and slice places to the frozen DEF. The check was tried again
+  with the same command version before the release run and stopped the same
+  way.
+- The release run rebuilt the same layouts as the earlier working build,
+  byte for byte for DEF, netlists, parasitics and views; the GDS files differ
+  only in their date records. Its record checks found every main figure within
+  2% of `runs/signoff.csv`.
+
+The ECO's compare-path figures come from `make path-reports` on the same ECO
+layout (record *Worst paths of the frozen build*, and the ECO record for
+after the ECO). Both levels' and both builds' recorded figures are in
+`runs/signoff.csv`. A clean CI run of `17f4d49` passed in 25 minutes on an
+idle machine, and one of `83d4697` with the same graph in 36 minutes (run
+record *CI time*).
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
 | target | specification | frozen build | ECO build | from |
 |---|---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | slice sign-off runs |
-| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | top sign-off runs |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | ECO benches `test=nocase`, `make path-reports` |
-| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | ECO slice sign-off (`frozen`, goals) |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release run: slice sign-off runs |
+| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release run: top sign-off runs |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release run: `make flat-timing`, `make flat-timing-eco` |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release run: ECO benches `test=nocase`; paths: `make path-reports` on the same ECO layout |
+| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release run: ECO slice sign-off (`frozen`, goals) |
 | ingress rate | 32 bytes a cycle | 32.00 | 32.00 | engine bench, `test=workload` |
 | match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | slice bench, `test=latency` |
 | candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | slice bench |
@@ -72,25 +81,28 @@ estimate.
 | port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | clock checks |
 | ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | clock checks |
 | routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | sign-off runs |
-| power | | slice 254.87 mW, engine 1,044 mW | slice 254.99 mW, engine 1,044 mW | sign-off runs |
-| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | sign-off mutants |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release run: sign-off runs |
+| power | | slice 254.87 mW, engine 1,044 mW | slice 254.99 mW, engine 1,044 mW | release run: sign-off runs |
+| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release run: sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release run: sign-off mutants |
 
 Closed: RTL freeze, both levels routed and streamed to GDS and signed off in
 the frozen build, the ECO stage on the frozen slice with its sign-off, the
-project's own checks on both builds (flat timing, targets, floorplan held to
-the frozen databases, scan flush, four-state, equivalence), the hand-off
-folders (`make handoff`), the integration notes, and the worst-path records.
+release run of both builds with the project's own checks (flat timing,
+targets, floorplan held to the frozen databases, scan flush, four-state,
+equivalence), the hand-off folders built by `make handoff` from a clean
+checkout, the integration notes, and the worst-path records.
 
 Open:
 
 - the ECO top's `frozen` check (a tool row in `signoff/pending`): the
   command stops on a start layout equal to the final one, and
-  `make eco-top-unchanged` stands in for it;
-- release 1.0: the release run of both builds at both levels has not been
-  made, so no figure here comes from a release run, and `make handoff` has
-  been run on the working build, not yet from a clean checkout;
+  `make eco-top-unchanged` stands in for it; so the ECO top's release run
+  ended SIGNOFF FAIL on that item alone, and the ECO top is not signed off;
+- in the release run, `make signoff` ended with an error: the ECO top's run
+  failed as above, and the frozen top's equivalence check stopped on two
+  makes writing one stamp file (fixed in `1bdc155`; the check, run again
+  alone in the same checkout, proved);
 - CI time varies from run to run: 25 minutes for `17f4d49` and 36 minutes
   for `83d4697`, with the same graph, against the 30-minute aim;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
@@ -106,6 +118,21 @@ Open:
   once the ECO's test met each byte with one bit flipped; the frozen benches
   have no such stream, so the frozen compare may have the same gap (found by
   reasoning, not run).
+
+## Hand-off
+
+`make signoff` and then `make handoff`, from a clean checkout, fill
+`build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB in the release
+run). Each slice folder holds the database, DEF, GDS, final netlist, SPEF at
+the slow and the fast corner, the constraints of both modes, the LEF
+abstract, Liberty at the slow, typical and fast corners, the pin order
+(`lme_slice_pins.txt`: pin, edge, layer, offset, and how one order serves R0
+and MY), the boundary budgets of both modes as SDC, and the report of its
+whole sign-off run. Each top folder holds the database, DEF, GDS, netlist,
+SPEF, the constraints of both modes and its run's report. Every folder has a
+`manifest.csv` with each file's size, sha256, source and notes. The pin order
+and budget files are also committed in `handoff/`, and the sign-off runs hold
+the built ones equal to them. `doc/integration.rst` says how to use them.
 
 ## Documents
 
