@@ -416,8 +416,9 @@ kit gives them an abstract and a typical Liberty view only, and no layout.
 - Their power is the specification's full-load figure (3.0, 2.0 and 1.5 mW),
   so power and static drop are estimates too.
 - The DRC deck ran on a fifth of each die's windows (113 of 561 in the slice
-  and 504 of 2520 at the top). Three other draws of the slice's windows and
-  one of the top's passed, and the windows that no draw took were not checked.
+  and 504 of 2520 at the top). Three other draws of the slice's windows, one
+  other of the ECO slice's (run record *Release 1.0 run*) and one other of
+  the top's passed, and the windows that no draw took were not checked.
 
 Before tape-out the chip must put real layouts into the empty cells, and
 judge timing, DRC, LVS and drop again with their views.

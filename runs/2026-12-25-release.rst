@@ -210,3 +210,14 @@ manifest of sizes and sha256 sums. The ECO top's folder carries its release
 run's report with the verdict FAIL, on the ``frozen`` item above. The
 manifests note that ``make signoff`` leaves no summary log beside each
 report, so none was packed.
+
+After the release run
+---------------------
+
+- A clean CI run of ``1bdc155`` (the stamp fix), with an empty home folder,
+  passed every check ("ci: 1 passed, 0 failed") in 31:01, from 13:19:51 to
+  13:50:52, beside the DRC run below at nice 10.
+- A second draw of the ECO slice's DRC windows (``--only drc --seed 2 -j
+  4``, on the working build, whose layout equals the release run's) passed:
+  113 of 561 windows, no judged marker, 70,112 markers in the 13 rules that
+  stock blocks break too, 46 minutes.

@@ -58,7 +58,8 @@ layout (record *Worst paths of the frozen build*, and the ECO record for
 after the ECO). Both levels' and both builds' recorded figures are in
 `runs/signoff.csv`. A clean CI run of `17f4d49` passed in 25 minutes on an
 idle machine, and one of `83d4697` with the same graph in 36 minutes (run
-record *CI time*).
+record *CI time*); one of `1bdc155` passed in 31 minutes beside a DRC run
+(run record *Release 1.0 run*).
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
@@ -103,11 +104,12 @@ Open:
   failed as above, and the frozen top's equivalence check stopped on two
   makes writing one stamp file (fixed in `1bdc155`; the check, run again
   alone in the same checkout, proved);
-- CI time varies from run to run: 25 minutes for `17f4d49` and 36 minutes
-  for `83d4697`, with the same graph, against the 30-minute aim;
+- CI time varies from run to run: 25 minutes for `17f4d49`, 36 minutes
+  for `83d4697` and 31 minutes for `1bdc155` (beside a DRC run), with the
+  same graph, against the 30-minute aim;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
-  1 to 4 (frozen; the ECO slice seed 1) and the top's seeds 1 and 2; the
+  1 to 4 (frozen; the ECO slice seeds 1 and 2) and the top's seeds 1 and 2; the
   windows that no draw took are not checked;
 - every timing figure rests on the SRAMs' typical-only views;
 - the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
