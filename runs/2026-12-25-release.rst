@@ -2,7 +2,7 @@ Release 1.0 run
 ===============
 
 ``make -j 8 signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of
-``1328ad3`` with an empty build folder, from 09:01 to 13:28 UTC on
+``1328ad3`` with an empty build folder, from 09:01 to 13:15 UTC on
 2026-12-25. It built the frozen and the ECO build to GDS from committed files,
 made the whole sign-off run of each level of each build with the release bars
 (two runs side by side, ``-j 4`` each), and ran the project's own checks on
@@ -200,7 +200,8 @@ runs and the own checks ended at 13:15, four hours after the build.
 Hand-off
 --------
 
-``make handoff`` ran next in the same checkout (exit 0, 2.3 GB). It filled
+``make handoff`` ran next in the same checkout, after the top's equivalence
+check, and ended at 13:19 (exit 0, 2.3 GB). It filled
 one folder a level of each build: the slices with 16 files each (database,
 DEF, GDS, netlist, SPEF at the slow and the fast corner, both modes'
 constraints, the abstract, Liberty at three corners, the pin order, both
