@@ -68,20 +68,20 @@ estimate.
 | core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release run: slice sign-off runs |
 | core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release run: top sign-off runs |
 | flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release run: `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release run: ECO benches `test=nocase`; paths: `make path-reports` on the same ECO layout |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
 | ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release run: ECO slice sign-off (`frozen`, goals) |
-| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | engine bench, `test=workload` |
-| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | slice bench, `test=latency` |
-| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | floorplan check |
-| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | top final layout |
-| channels between slices | at most 10 um | 6.060 um | the same | floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | sign-off size, target checks |
-| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | clock checks |
-| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | clock checks |
-| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | floorplan check |
+| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release run: engine bench, `test=workload` |
+| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release run: slice bench, `test=latency` |
+| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release run: slice bench |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release run: floorplan check |
+| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release run: top final layout |
+| channels between slices | at most 10 um | 6.060 um | the same | release run: floorplan check |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release run: sign-off size, target checks |
+| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release run: top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release run: target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release run: clock checks |
+| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release run: clock checks |
+| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release run: floorplan check |
 | static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release run: sign-off runs |
 | power | | slice 254.87 mW, engine 1,044 mW | slice 254.99 mW, engine 1,044 mW | release run: sign-off runs |
 | coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release run: sign-off coverage |
