@@ -84,10 +84,52 @@ $(SIM_OUT)/eco/four_state_$(1)/passed: $(SIM_OUT)/eco/four_state_$(1)/inputs
 	@touch $$@
 endef
 
+# The ECO benches' test of exact needles against one-bit changes, on the frozen
+# RTL. It sets nocase on no needle, and the frozen compare ignores the flag, so
+# the frozen slice and engine must pass it. A copy whose compare leaves bit 7
+# out of every byte must fail it at both levels with the bench's own verdict.
+FLIPS_OUT := $(SIM_OUT)/exact_flips
+FLIPS_CASE := tests/cases/compare_without_bit7.sed
+FLIPS_FAULT := $(FLIPS_OUT)/fault
+flips_bench = $(addprefix $(SIM_ECO_SRC)/,$(call sim_json,$(1),bench))
+
+define exact_flips_level
+$(FLIPS_OUT)/$(1).passed: eco-src FORCE
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	printf '%s\n' $(SIM_MACROS) $(call sim_json,$(1),rtl) $(call flips_bench,$(1)) > $$(@D)/$(1).f
+	$(SIM) -f $$(@D)/$(1).f --top $(1)_tb +test=flips > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+	! grep -m 3 '^BENCH FAIL' $$(@D)/$(1).log
+	[ "$$$$(grep -v '^ *$$$$' $$(@D)/$(1).log | tail -1)" = "BENCH PASS" ]
+	@echo "$(1) +test=flips on the frozen RTL: BENCH PASS"
+	@touch $$@
+endef
+
+$(FLIPS_FAULT)/copied: $(FLIPS_CASE) FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -f $(FLIPS_CASE) rtl/verify_compare.sv > $(@D)/rtl/verify_compare.sv
+	! cmp -s rtl/verify_compare.sv $(@D)/rtl/verify_compare.sv
+	touch $@
+
+# The failure must come from the scoreboard's record check, and the run must
+# end on the bench's verdict, so that a crash or a compile error does not count
+define exact_flips_fault_level
+$(FLIPS_FAULT)/$(1).failed: $(FLIPS_FAULT)/copied eco-src
+	printf '%s\n' $(SIM_MACROS) $(addprefix $(FLIPS_FAULT)/,$(call sim_json,$(1),rtl)) $(call flips_bench,$(1)) > $(FLIPS_FAULT)/$(1).f
+	-$(SIM) -f $(FLIPS_FAULT)/$(1).f --top $(1)_tb +test=flips > $(FLIPS_FAULT)/$(1).log 2>&1
+	grep -m 3 '^BENCH FAIL slice[ 0-9]*: stream ' $(FLIPS_FAULT)/$(1).log
+	grep -v '^ *$$$$' $(FLIPS_FAULT)/$(1).log | tail -1 | grep '^BENCH FAIL flips: [0-9]* errors$$$$'
+	touch $$@
+endef
+
 $(foreach level,$(SIM_LEVELS),$(eval $(call four_state_level,$(level))))
 $(foreach level,$(SIM_LEVELS),$(eval $(call four_state_eco_level,$(level))))
 $(foreach level,$(SIM_LEVELS),$(eval $(call four_state_fault_level,$(level))))
 $(foreach level,$(SIM_LEVELS),$(eval $(call bench_level,$(level))))
+$(foreach level,$(SIM_LEVELS),$(eval $(call exact_flips_level,$(level))))
+$(foreach level,$(SIM_LEVELS),$(eval $(call exact_flips_fault_level,$(level))))
 
 four-state: $(foreach level,$(SIM_LEVELS),$(SIM_OUT)/four_state_$(level)/passed)
 
@@ -97,4 +139,8 @@ four-state-fault: $(foreach level,$(SIM_LEVELS),$(FAULT_COPY)/$(level).failed)
 
 sim-bench: $(foreach level,$(SIM_LEVELS),$(SIM_OUT)/bench_$(level)/passed)
 
-.PHONY: four-state four-state-eco four-state-fault sim-bench
+exact-flips-frozen: $(foreach level,$(SIM_LEVELS),$(FLIPS_OUT)/$(level).passed)
+
+exact-flips-fault: $(foreach level,$(SIM_LEVELS),$(FLIPS_FAULT)/$(level).failed)
+
+.PHONY: four-state four-state-eco four-state-fault sim-bench exact-flips-frozen exact-flips-fault
