@@ -623,6 +623,36 @@ the folded stream, with the usual prefix and table conditions. A needle
 without ``nocase`` whose masks are loaded for both cases still matches only
 its own case, because its compare is exact.
 
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The ECO's test patch adds ``test=nocase`` and ``test=flips`` to the slice and
+engine benches. Because the sign-off command allows a bench twelve runs, the
+two share one run (``test=nocase+flips``), each from a reset with its own
+needle set. ``test=nocase`` meets case-insensitive needles in every case
+pattern, and every byte that is not a letter with its bit-5 partner.
+
+``test=flips`` holds the exact compare to one-bit changes. Its needles have
+``nocase`` clear and come in pairs on every bank: a long needle of 33 to 64
+bytes and a short one of 1 to 32 bytes that is its start, shares its needle
+words and stands in the other descriptor of the same entry. The slice bench
+takes all 32 pairs, one for each short length. The engine bench, whose table
+loads over APB take most of its run, takes the 16 pairs with short needles of
+1 to 8 and 25 to 32 bytes. In both, the needles' bytes take all 256 values.
+Each needle is sent once as it is, which must match, and once with a byte
+after its end in the last compared word, which is masked and must still match.
+It is then sent once for each bit from 0 to 7, with that bit of one byte
+changed, and must not match. Over the set every bit is changed in every byte
+lane of the compare and in the first and the last byte of a needle, and the
+bench fails if the set leaves one out. A change inside the prefix would stop
+the candidate before the compare, so the test also loads the changed prefix's
+mask bit and, where its index differs, a second descriptor of the needle.
+
+The test sets no ``nocase`` flag and runs on the frozen RTL as well.
+``make exact-flips-frozen`` runs it on the frozen slice and engine, where it
+must pass, and ``make exact-flips-fault`` on a copy whose compare leaves bit 7
+of every byte out, where it must fail at both levels.
+
 Layout of the change
 ~~~~~~~~~~~~~~~~~~~~
 
