@@ -1,6 +1,7 @@
 # Simulator runs outside sign-off: the four-state check at each level of both
-# builds, the same check on a design with a reset taken out, and the benches in
-# four states
+# builds, the same check on a design with a reset taken out, the benches in
+# four states, and the ECO benches' one-bit test on the frozen RTL and on a
+# compare without bit 7
 
 SIM_OUT := $(BUILD)/sim
 SIM = $(SIM_TOOL) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps
