@@ -271,4 +271,5 @@ Area is the design area that the flow reports (cells and macros), in um2.
 
 Records without a layout run: `mutant survivors of the third pass
 <2026-12-25-mutants.rst>`_, `worst paths of the frozen build
-<2026-12-25-worst-paths.rst>`_, `CI time <2026-12-25-ci-time.rst>`_.
+<2026-12-25-worst-paths.rst>`_, `CI time <2026-12-25-ci-time.rst>`_, `one-bit test of the exact compare
+<2026-12-25-exact-flips.rst>`_.
