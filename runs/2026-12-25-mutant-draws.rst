@@ -9,6 +9,9 @@ pass*. We also drew with seeds 2, 3 and 4
 user of the slice sees, and the slice bench now catches them with the tests
 of ``eco/40-mutant-tests.patch``. Three change no output, and we give the
 reason with a proof of each. One needs a stream longer than a bench run.
+The draw of seed 1 left five survivors. The tests of
+``eco/50-mutant-tests.patch`` catch two of them, one is proved to change no
+output, and two stay survivors (see Draw of seed 1).
 The RTL, the model and the frozen benches are unchanged.
 
 The new tests are two named tests and two extensions, and the bench keeps its
@@ -306,6 +309,147 @@ slice bench simulates about 55,000 cycles a second (36 us a second at
 about 150 s, against the 40 s that all runs together may take. It stays a
 survivor.
 
+Draw of seed 1
+--------------
+
+``--seed 1`` draws other mutants than a run without ``--seed``. On commit
+``caf243f`` with 10 to 40 applied, its draw left five survivors, none of them
+among those above. Two change what a user of the slice sees, and the slice
+bench now catches them with the tests of ``eco/50-mutant-tests.patch``. One is
+proved to change no output. Two stay survivors, one on an argument that was
+not proved and one that changes only the timing of an end record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - how it could show
+     - verdict
+   * - 13 (all)
+     - bit 28 set in every write to lane 6's mask macro, the clear after reset
+       included
+     - a prefix of bucket 3 of five bytes or more hits whatever byte stands on
+       lane 6 at its fifth byte from the end
+     - caught by ``test=masks``
+   * - 21 (all)
+     - bucket 6 of byte 1 dropped from the arriving shard's hit vector where
+       that shard stands in for the second source
+     - a hit is lost, or leaves after a later hit of its shard
+     - caught by ``test=arrivals``
+   * - 95 (control)
+     - bank 2's ``next_tag`` reset to 1
+     - none, bit 0 of the tag still alternates
+     - changes no output (see Proofs)
+   * - 102 (control)
+     - the ingress reports idle with shards in its backlog
+     - ``stat_idle`` high while a shard waits for a place in the hit scanner
+     - survivor, argument only (see Ingress idle)
+   * - 107 (control)
+     - an end on a zero-keep shard waits for the history guard
+     - the end is taken, and its end record leaves, later
+     - survivor (see Ends behind the guard)
+
+One wrong byte in a prefix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=prefixes`` sends each needle whole, between quiet bytes, and no quiet
+byte has a mask bit. So every prefix that reached the combine was either
+right or failed at a byte with an empty mask entry. A mask bit that is set
+where the table has it clear shows only when every other byte of the prefix
+is right and the wrong byte's own entry was written. With mutant 13 the table
+clear also writes bit 28 on lane 6, so every byte there passes bucket 3 at its
+fifth byte from the prefix end.
+
+``test=masks``, joined to ``test=prefixes``, gives all 16 buckets a prefix of
+eight capital letters and one needle each. For every bucket and every byte of
+its prefix, a stream sends the prefix eight times with that byte replaced by a
+letter whose mask entry is loaded but has the bit of that bucket and byte
+clear. The copies lie 17 bytes apart, so that the wrong byte meets every
+lane, and the whole needle follows them. The 1,024 wrong prefixes must give no
+lookup beyond the model's, and the 128 needles must match. With the mutant
+on::
+
+    BENCH FAIL prefixes+masks cycle 9835: 1024 prefixes with one wrong byte gave 129 lookups, expected 128
+
+Second source from the arriving shard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scanner takes two elements a cycle from the head shard and the shard
+behind it. When the hit FIFO holds one shard with one element left and the
+next shard arrives in that cycle, the second element comes from the arriving
+shard's own hit vector, through a select of its own in each row. Mutant 21
+drops bucket 6 of row 1 there, so the scanner takes the shard's next element
+in its place and the hit is lost. Since the mutant passed every run, no run
+met this case with bucket 6 at byte 1.
+
+``test=arrivals``, joined to ``test=streams+ends``, gives each of the 16
+buckets a one-byte prefix and a one-byte needle of its own letter, so that
+every letter is one hit and one match. Each stream has three quiet shards, a
+shard with three hits (two leave as it arrives, and one waits), and then a
+shard whose first hit is at byte p in bucket b, followed by a hit of bucket
+b + 1 at byte 7 (in the next shard when p is 7). There is one stream for each
+b and p, 128 in all, with no gaps, and all 640 matches must come in order.
+With the mutant on::
+
+    BENCH FAIL slice: stream 232 record 3: cycle 3198: expected match(slice 0, id 406, position 33), seen match(slice 0, id 407, position 39)
+    BENCH FAIL streams+ends+arrivals cycle 3685: 639 matches, expected 640
+
+The test meets the case only while a hit shard reaches the scanner in the
+cycle after the one before it. A change of the pipeline that put a bubble
+between them would leave the test passing without meeting the select.
+
+Ingress idle
+~~~~~~~~~~~~
+
+With mutant 102 the ingress leaves its backlog out of its idle flag. A shard
+stays in the backlog only while no place of the hit scanner is free, because a
+backlog with a free place issues a shard every cycle, and an issue holds the
+ingress's flag low for two cycles. A place that is not free holds a shard in
+the filter, which those two cycles cover, or a shard in the scanner, which
+then reports busy. The scanner returns a place one cycle after the shard
+leaves, and the backlog issues into it at once. So we expect the slice's idle
+flag to be unchanged. This is an argument from the RTL, not a proof. A miter
+of the ingress, the filter and the scanner was not built, and the mutant
+stays a survivor.
+
+Ends behind the guard
+~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 107 a zero-keep shard waits in the skid buffer until the guard
+allows a write, although it writes no word. The guard holds only while a
+queue entry or a shard in the scanner still needs a word 120 or more words
+back, and the next shard with bytes waits for the guard either way. So the
+records and their order are the same, and only the cycle in which the end is
+taken changes, and with it ``in_ready`` and the end record's cycle.
+
+No limit of the interface bounds these. ``in_ready`` may drop in any cycle,
+an end record has no latency limit, and the limit of 15 cycles holds for a
+match record only when no other candidate waits, which is not the case while
+the guard holds. The zero-keep shards that waited are then taken one a
+cycle ahead of the next stream's first shard, and that stream's latency counts
+from the cycle in which its shard is taken. Only a cycle-exact reference could tell the mutant apart, so
+it stays a survivor.
+
+The two changed runs took these times, as Verilator reports them, in the draw
+before the patch and after it. All twelve runs took 1.64 s and 1.96 s
+together. Both changed runs also pass in the simulator in four states, run as
+its bench rule in ``tools/`` runs them, on the copy with 10 to 50 applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``test=streams+ends``, now ``test=streams+ends+arrivals``
+     - 2 us, 0.038 s
+     - 2 us, 0.071 s
+   * - ``test=prefixes``, now ``test=prefixes+masks``
+     - 5 us, 0.146 s
+     - 7 us, 0.292 s
+
+
 Counts
 ------
 
@@ -314,6 +458,8 @@ were run with 10 and 20, and ``test=nocase+flips`` of 30 was then run on the
 command's mutated netlist for each of their 14 survivors. None failed, so
 their counts hold with 30. The default draw's before is the figure of the
 release run, and ``test=nocase+flips`` passes its three survivors as well.
+After is the state with 10 to 40 applied, except for the default draw and
+seed 1, whose after was run with 10 to 50.
 
 .. list-table::
    :header-rows: 1
@@ -357,18 +503,15 @@ release run, and ``test=nocase+flips`` passes its three survivors as well.
    * - 1
      - all
      - 28 of 30, 2 proved equivalent
-     - 28 of 30, 2 proved equivalent
+     - 30 of 30, 2 proved equivalent
    * - 1
      - control
      - 17 of 20
      - 17 of 20
 
-Seed 1 is not the default draw: ``--seed 1`` draws other mutants than a run
-without ``--seed``. Its draw was run before the patch (10 to 30) and after
-it, and the same five survive. None of them is among the survivors above.
-Mutant 95 sets bank 2's ``next_tag`` to 1 at reset, so the tags run
-1, 2, 3, 0 and bit 0 still alternates, and the bank miter proved that it
-changes no output. The other four are open (see below).
+The draw of seed 1 was run before 40 (10 to 30), after it, and after 50, and
+the counts above are the first and the last of these. With 40 the same five
+survived as before it.
 
 Coverage stays at 100% of lines and branches. The four runs that changed took
 these times, as Verilator reports them, in the seed 1 run before the patch and
@@ -408,21 +551,12 @@ Open
 * The default draw keeps its three survivors (needle ``ce`` held at 1 in
   banks 1 and 4, bit 1 of bank 3's ``next_tag`` reset value), which the
   earlier record answers.
-* Four survivors of seed 1 have no answer yet. From the RTL, not run:
-
-  * 13 sets bit 28 in every write to lane 6's mask macro, which is bucket 3
-    at the fifth byte from a prefix end. A prefix of five bytes or more then
-    hits whatever that byte is. The prefix test sends only bytes whose mask
-    bits are set, so it needs prefixes with one byte whose bit is clear, at
-    each place and lane.
-  * 21 drops the hit of bucket 6 at byte 1 of an arriving shard where the
-    scanner takes the next shard's first element while its FIFO holds one
-    shard. A second hit in that shard could then leave first and reorder the
-    records.
-  * 102 lets the ingress report idle with shards in its backlog. The backlog
-    holds a shard only while every place of the scanner is taken, and the
-    scanner then reports busy, so we expect no output change. This is an
-    argument only.
-  * 107 makes an end on a zero-keep shard wait for the history guard, which
-    such a shard does not need. Its end record then leaves later, which no
-    limit of the interface bounds, so only a cycle-exact reference could tell.
+* Mutant 102 of seed 1 stays a survivor on an argument from the RTL that no
+  proof or run backs (see Ingress idle).
+* Mutant 107 of seed 1 stays a survivor: it changes only when an end on a
+  zero-keep shard is taken, which no limit of the interface bounds.
+* Mutant 95 of seed 1 changes no output, but the sign-off runs of that draw
+  count it as a survivor, as for 11, 105 and 104.
+* ``test=arrivals`` meets its case only while hit shards reach the scanner in
+  back-to-back cycles, and it would pass without meeting it if the pipeline
+  changed.
