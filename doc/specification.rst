@@ -653,6 +653,16 @@ The test sets no ``nocase`` flag and runs on the frozen RTL as well.
 must pass, and ``make exact-flips-fault`` on a copy whose compare leaves bit 7
 of every byte out, where it must fail at both levels.
 
+Two more patches add slice bench tests that the mutant draws with other seeds
+asked for, again joined to existing runs. ``test=ends`` cuts a needle in every
+bank by an end that comes alone on a zero-keep shard. ``test=waits`` sends jobs
+that reach their bank before the stream has brought their last word.
+``test=masks`` sends every prefix with one wrong byte at every place and lane,
+and ``test=arrivals`` puts each bucket and byte first in a shard that arrives
+right behind another. ``test=errors`` gains a needle past word 255 in each
+descriptor, and ``test=loads`` a core reset after which the candidate table is
+not loaded again. These tests exercise frozen logic and set no ``nocase`` flag.
+
 Layout of the change
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -266,10 +266,29 @@ figure is an estimate.
      - 0
      - 0
      - 222,925
+   * - `ECO with the added tests <2026-12-25-eco-tests.rst>`_, func, sign-off slack
+     - ECO slice
+     - GDS, whole sign-off run, release bars (PASS)
+     - +2.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 33,935
+   * - `ECO with the added tests <2026-12-25-eco-tests.rst>`_, func, sign-off slack
+     - ECO top
+     - GDS, whole sign-off run, release bars (FAIL on the frozen tool row)
+     - +10.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 222,925
 
 Area is the design area that the flow reports (cells and macros), in um2.
 
 Records without a layout run: `mutant survivors of the third pass
 <2026-12-25-mutants.rst>`_, `worst paths of the frozen build
 <2026-12-25-worst-paths.rst>`_, `CI time <2026-12-25-ci-time.rst>`_, `one-bit test of the exact compare
-<2026-12-25-exact-flips.rst>`_.
+<2026-12-25-exact-flips.rst>`_, `mutant draws of the ECO slice
+<2026-12-25-mutant-draws.rst>`_.

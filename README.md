@@ -33,7 +33,18 @@ the release bars, ran the project's own checks of both builds, and then
 `make handoff` filled the hand-off folders. Every figure below comes from that
 run unless its row names another. Later commits change the stage stamp of the
 make files (`1bdc155`, after the release run's top equivalence check stopped
-on two makes writing one stamp file) and documents only.
+on two makes writing one stamp file), add tests to the ECO build
+(`eco/30-exact-flips.patch`, `eco/40-mutant-tests.patch`,
+`eco/50-mutant-tests.patch`) and two own checks of the frozen build
+(`make exact-flips-frozen`, `make exact-flips-fault`), and change documents.
+No RTL, constraint or layout changed after the release. With the new tests,
+the ECO slice's whole run at the release bars (sources of `caf243f`, patches
+10 to 40) ended SIGNOFF PASS, and the ECO top's (commit `b26529b`) failed
+only `frozen` again, both with the release run's figures. The ECO slice's
+design, bench, coverage, mutant and gate-level checks then passed with patch
+50 as well (`4d08a10`). The run records *One-bit test of the exact compare*,
+*Mutant draws of the ECO slice* and *ECO sign-off with the added tests* hold
+these runs.
 
 - Frozen build: **signed off** at the release bars. `lme_slice` and then
   `monviso_lme` ended SIGNOFF PASS in the release run.
@@ -104,22 +115,31 @@ Open:
   failed as above, and the frozen top's equivalence check stopped on two
   makes writing one stamp file (fixed in `1bdc155`; the check, run again
   alone in the same checkout, proved);
+- `make signoff` has not run as a whole since the release run, so the
+  stamp fix and the new own checks ran only as separate targets;
 - CI time varies from run to run: 25 minutes for `17f4d49`, 36 minutes
   for `83d4697` and 31 minutes for `1bdc155` (beside a DRC run), with the
-  same graph, against the 30-minute aim;
+  same graph, and 38 minutes for `b26529b` with the one-bit test (beside a
+  DRC run), against the 30-minute aim;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
-  1 to 4 (frozen; the ECO slice seeds 1 and 2) and the top's seeds 1 and 2; the
+  1 to 4 (frozen; the ECO slice seeds 1 to 3) and the top's seeds 1 to 3; the
   windows that no draw took are not checked;
 - every timing figure rests on the SRAMs' typical-only views;
 - the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
   bit 1 of a `next_tag` reset value) are shown to change no output but stay
-  survivors in the command's count, and other draws (`--seed 2` to `4`) of the
-  ECO slice leave survivors outside the compare that have no test yet;
-- a compare that leaves bit 7 of a byte out of the exact part was caught only
-  once the ECO's test met each byte with one bit flipped; the frozen benches
-  have no such stream, so the frozen compare may have the same gap (found by
-  reasoning, not run).
+  survivors in the command's count;
+- the ECO slice's other mutant draws (`--seed 1` to `4`) left 19 survivors.
+  The ECO's slice bench tests catch 12 of them and four are proved to change
+  no output, but three stay: a high stream position bit, which needs a stream
+  of 2^26 bytes, an ingress idle flag argued but not proved to change no
+  output, and an end record that leaves later, which no interface limit
+  bounds (record *Mutant draws of the ECO slice*);
+- the frozen benches meet no exact needle with one bit changed, nor the other
+  draws' surviving mutants, and stay as they are with the frozen build.
+  `make exact-flips-frozen` runs the ECO's `test=flips` on the frozen RTL,
+  which passes it, and `make exact-flips-fault` holds a compare without bit 7
+  to failing it at both levels.
 
 ## Hand-off
 
@@ -174,7 +194,8 @@ builds both builds, runs the whole sign-off command on `lme_slice`,
 slice before its top; `SIGNOFF_RUNS=1` runs one at a time and
 `SIGNOFF_FLAGS=--release` gives the release bars), and then the project's
 own checks of both builds (`own-checks`, `own-checks-eco`: flat timing,
-targets, floorplan, scan flush, four-state, equivalence). `make handoff`
+targets, floorplan, scan flush, four-state, equivalence, and the ECO's
+one-bit test on the frozen RTL with its bit-7 fault case). `make handoff`
 fills `build/handoff` after `make signoff`, and `make path-reports` lists the
 worst paths. `build/` may be a link to a cache folder.
 
