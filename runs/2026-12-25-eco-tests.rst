@@ -87,6 +87,10 @@ Two more DRC draws passed on the working build: the ECO slice's seed 3
 seed 3 (``--only drc --seed 3 -j 4``, 504 of 2520 windows, 8,028 s). Both
 ran at nice 10 beside other work.
 
+A clean CI run of ``c66547f``, which holds all three patches, passed in
+28.7 minutes with nothing else on the machine (``.ci/run`` with an empty home
+folder).
+
 Open
 ----
 

@@ -119,8 +119,8 @@ Open:
   stamp fix and the new own checks ran only as separate targets;
 - CI time varies from run to run: 25 minutes for `17f4d49`, 36 minutes
   for `83d4697` and 31 minutes for `1bdc155` (beside a DRC run), with the
-  same graph, and 38 minutes for `b26529b` with the one-bit test (beside a
-  DRC run), against the 30-minute aim;
+  same graph, and with the added tests 38 minutes for `b26529b` (beside a
+  DRC run) and 29 minutes for `c66547f` (alone), against the 30-minute aim;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
   1 to 4 (frozen; the ECO slice seeds 1 to 3) and the top's seeds 1 to 3; the
