@@ -19,6 +19,8 @@ gds = "$build/lme_slice/final.gds"
 lib = { slow = "$build/lme_slice/abstract/lme_slice_slow.lib", typical = "$build/lme_slice/abstract/lme_slice_typical.lib", fast = "$build/lme_slice/abstract/lme_slice_fast.lib" }
 
 [power]
-# Each slice as a macro at the power that its own sign-off run measured
-# (255.28 mW, which holds its SRAMs at the specification's full-load figures)
-macro_mw = { lme_slice = 255.28 }
+# Each slice as a macro at the power that its own sign-off run measures: the
+# figure power_mw of build/signoff/lme_slice/report.json (254.868 mW on the
+# slice's workload test=rate, mode func, corner TT, its SRAMs at the
+# specification's full-load figures), to two decimals
+macro_mw = { lme_slice = 254.87 }
