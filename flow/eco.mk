@@ -50,6 +50,8 @@ $(ECO_SLICE)/timing_%.inputs: $(ECO_SLICE)/final.def sdc/lme_slice.%.sdc $(SLICE
 $(ECO_SLICE)/reports/final_%_summary.rpt: $(ECO_SLICE)/timing_%.inputs
 	$(call run,timing_$*,TIMING_MODE=$* TIMING_SDC=sdc/lme_slice.$*.sdc $(ECO_SLICE_PNR) flow/slice/final_timing.tcl)
 
+$(ECO_SLICE)/sdc/lme_slice.%.sdc: $(ECO_SLICE)/reports/final_%_summary.rpt ;
+
 .SECONDARY: $(foreach mode,$(SLICE_MODES),$(ECO_SLICE)/timing_$(mode).inputs)
 
 $(ECO_SLICE)/gds.inputs: $(ECO_SLICE)/final.def flow/gds/merge.py flow/gds/gds.mk FORCE
@@ -91,7 +93,7 @@ ECO_TOP_PNR = TOP_BUILD=$(ECO_TOP) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_
 	SLICE_LEF=$(ECO_SLICE)/abstract/lme_slice.lef SLICE_LIB=$(ECO_SLICE)/abstract/lme_slice_slow.lib \
 	SLICE_VIEWS=$(ECO_SLICE)/abstract $(PNR)
 ECO_TOP_TIMING_FILES := flow/top/final_timing.tcl flow/top/timing_report.tcl flow/top/clock_arrivals.tcl \
-	flow/top/clock_report.tcl flow/top/views.tcl flow/common.tcl
+	flow/top/clock_report.tcl flow/top/port_arcs.tcl flow/top/views.tcl flow/common.tcl
 
 $(ECO_TOP)/timing_%.inputs: $(ECO_TOP)/final.def $(ECO_SLICE)/abstract/lme_slice.lef sdc/monviso_lme.%.sdc $(ECO_TOP_TIMING_FILES) FORCE
 	$(call stamp,$(ECO_TOP)/final.def $(ECO_TOP)/final.spef sdc/monviso_lme.$*.sdc $(ECO_TOP_TIMING_FILES) $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_SLICE_LIBS),$(TOOL_VERSIONS))
@@ -100,6 +102,22 @@ $(ECO_TOP)/reports/final_%_summary.rpt: $(ECO_TOP)/timing_%.inputs
 	$(call run,timing_$*,TIMING_MODE=$* TIMING_SDC=sdc/monviso_lme.$*.sdc $(ECO_TOP_PNR) flow/top/final_timing.tcl)
 
 .SECONDARY: $(foreach mode,func shift,$(ECO_TOP)/timing_$(mode).inputs)
+
+$(ECO_TOP)/sdc/monviso_lme.%.sdc: $(ECO_TOP)/reports/final_%_summary.rpt ;
+$(ECO_TOP)/reports/final_func_port_arcs_%.rpt: $(ECO_TOP)/reports/final_func_summary.rpt ;
+
+# The engine's abstract and timing views, with the ECO slices by their views
+ECO_TOP_ABSTRACT_FILES := flow/top/abstract.tcl flow/top/views.tcl flow/common.tcl $(TOP_SDC)
+
+$(ECO_TOP)/abstract/monviso_lme.inputs: $(ECO_TOP)/final.def $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_TOP_ABSTRACT_FILES) FORCE
+	$(call stamp,$(ECO_TOP)/final.def $(ECO_TOP)/final.spef $(ECO_TOP_ABSTRACT_FILES) $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_SLICE_LIBS),$(TOOL_VERSIONS))
+
+$(ECO_TOP)/abstract/monviso_lme.lef: $(ECO_TOP)/abstract/monviso_lme.inputs
+	$(call run,abstract,VIEW_CORNER=slow $(ECO_TOP_PNR) flow/top/abstract.tcl)
+	$(call run,abstract_typical,VIEW_CORNER=typical $(ECO_TOP_PNR) flow/top/abstract.tcl)
+	$(call run,abstract_fast,VIEW_CORNER=fast $(ECO_TOP_PNR) flow/top/abstract.tcl)
+
+$(call TOP_CORNER_LIBS,$(ECO_TOP)): $(ECO_TOP)/abstract/monviso_lme.lef ;
 
 $(ECO_TOP)/final.gds: private GDS_LEFS += $(ECO_SLICE)/abstract/lme_slice.lef
 $(ECO_TOP)/final.gds: private GDS_CELLS += $(ECO_SLICE)/final.gds
@@ -115,7 +133,8 @@ synth-slice-eco: $(ECO_SLICE)/synth/netlist.v
 eco-slice-stage: $(ECO_SLICE)/eco.odb
 final-slice-eco: synth-slice-eco $(ECO_SLICE)/final.gds $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_SLICE)/pictures/final.png \
 	$(foreach mode,$(SLICE_MODES),$(ECO_SLICE)/reports/final_$(mode)_summary.rpt)
-final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(ECO_TOP)/reports/final_$(mode)_summary.rpt)
+final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(ECO_TOP)/reports/final_$(mode)_summary.rpt) \
+	$(ECO_TOP)/abstract/monviso_lme.lef
 eco: final-top-eco handoff-views-eco
 
 CLEAN_DIRS += $(ECO_SLICE) $(ECO_TOP)

@@ -31,7 +31,9 @@ $(HANDOFF)/eco/lme_slice/lme_slice_budgets.%.sdc: final-slice-eco signoff/lme_sl
 	python3 scripts/slice_budgets.py --config signoff/lme_slice_eco.toml --def $(SLICE_ECO)/final.def --mode $* --out $@
 
 # Slice folder: database, layout, netlist, parasitics at each corner,
-# constraints, abstract, timing views, pin order, budgets and sign-off. The
+# constraints as the final timing session wrote them (port budgets'
+# reference pins resolved), abstract, timing views, pin order, budgets and
+# sign-off. The
 # timing views and the GDS must also be the ones that the top's sign-off read.
 # Arguments: build name, slice folder, sign-off name of the slice and of the top.
 define slice_handoff
@@ -42,21 +44,27 @@ define slice_handoff
 		--note "lme_slice_fast.spef=fast corner (the kit has one set of extraction rules)" \
 		lme_slice.odb=$(2)/final.odb lme_slice.def=$(2)/final.def lme_slice.gds=$(2)/final.gds lme_slice.v=$(2)/final.v \
 		lme_slice_slow.spef=$(2)/final_slow.spef lme_slice_fast.spef=$(2)/final_fast.spef \
-		$(foreach mode,$(SLICE_MODES),lme_slice.$(mode).sdc=sdc/lme_slice.$(mode).sdc) \
+		$(foreach mode,$(SLICE_MODES),lme_slice.$(mode).sdc=$(2)/sdc/lme_slice.$(mode).sdc) \
 		lme_slice.lef=$(2)/abstract/lme_slice.lef \
 		$(foreach corner,slow typical fast,lme_slice_$(corner).lib=$(2)/abstract/lme_slice_$(corner).lib) \
 		$(foreach file,$(call SLICE_HANDOFF_VIEWS,$(1)),$(notdir $(file))=$(file))
 endef
 
-# Top folder. The ECO top takes each file from its own build where there is
-# one, and from the frozen top otherwise; the manifest says which.
+# Top folder: database, layout, netlist, parasitics, constraints as the
+# final timing session wrote them, the engine's abstract and its timing
+# views at each corner, and sign-off. The ECO top takes the database, layout,
+# netlist and parasitics from its own build where there is one, and from the
+# frozen top otherwise (the manifest says which); its constraints and views
+# are its own, with the ECO slices by their views.
 # Arguments: build name, sign-off name, source folders in order of choice.
 define top_handoff
 	$(PACK) --folder $(HANDOFF)/$(1)/monviso_lme --name $(2) --report $(SIGNOFF_REPORTS)/$(2)/report.json \
 		--summary $(SIGNOFF_REPORTS)/$(2).log --judged monviso_lme.def --judged monviso_lme.gds \
 		--note "monviso_lme.spef=slow and fast corners (the kit has one set of extraction rules)" \
 		$(foreach file,odb def gds v spef,monviso_lme.$(file)=$(subst $(space),$(comma),$(foreach folder,$(3),$(folder)/final.$(file)))) \
-		$(foreach mode,$(TOP_MODES),monviso_lme.$(mode).sdc=sdc/monviso_lme.$(mode).sdc)
+		$(foreach mode,$(TOP_MODES),monviso_lme.$(mode).sdc=$(firstword $(3))/sdc/monviso_lme.$(mode).sdc) \
+		monviso_lme.lef=$(firstword $(3))/abstract/monviso_lme.lef \
+		$(foreach corner,slow typical fast,monviso_lme_$(corner).lib=$(firstword $(3))/abstract/monviso_lme_$(corner).lib)
 endef
 comma := ,
 nothing :=

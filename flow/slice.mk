@@ -98,6 +98,10 @@ $(SLICE)/reports/final_%_summary.rpt: $(SLICE)/timing_%.inputs
 # The stamps are kept, so that a mode is timed again only when its inputs change
 .SECONDARY: $(foreach mode,$(SLICE_MODES),$(SLICE)/timing_$(mode).inputs)
 
+# The timing session also writes the mode's constraints with the port
+# budgets' reference pin resolved, for chip integration
+$(SLICE)/sdc/lme_slice.%.sdc: $(SLICE)/reports/final_%_summary.rpt ;
+
 # Layout in GDS
 include flow/gds/gds.mk
 

@@ -90,7 +90,7 @@ $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def ;
 # Timing on the extracted parasitics, in each mode, with the slice views
 TOP_MODES := func shift
 TOP_TIMING_FILES := flow/top/final_timing.tcl flow/top/timing_report.tcl flow/top/clock_arrivals.tcl flow/top/clock_report.tcl \
-	$(TOP_VIEW_FILES)
+	flow/top/port_arcs.tcl $(TOP_VIEW_FILES)
 
 $(TOP)/timing_%.inputs: $(TOP)/final.def sdc/monviso_lme.%.sdc $(TOP_TIMING_FILES) FORCE
 	$(call stamp,$(TOP)/final.def $(TOP)/final.spef sdc/monviso_lme.$*.sdc $(TOP_TIMING_FILES),$(TOOL_VERSIONS))
@@ -99,6 +99,26 @@ $(TOP)/reports/final_%_summary.rpt: $(TOP)/timing_%.inputs
 	$(call run,timing_$*,TIMING_MODE=$* TIMING_SDC=sdc/monviso_lme.$*.sdc $(TOP_PNR) flow/top/final_timing.tcl)
 
 .SECONDARY: $(foreach mode,$(TOP_MODES),$(TOP)/timing_$(mode).inputs)
+
+# The same session writes the mode's constraints with the port budgets'
+# reference pins resolved, and in func the interface paths at each corner
+$(TOP)/sdc/monviso_lme.%.sdc: $(TOP)/reports/final_%_summary.rpt ;
+$(TOP)/reports/final_func_port_arcs_%.rpt: $(TOP)/reports/final_func_summary.rpt ;
+
+# Abstract and timing views of the engine for chip integration, one corner a
+# session, with the slices by their views
+TOP_ABSTRACT_FILES := flow/top/abstract.tcl $(TOP_VIEW_FILES) $(TOP_SDC)
+TOP_CORNER_LIBS = $(foreach corner,slow typical fast,$(1)/abstract/monviso_lme_$(corner).lib)
+
+$(TOP)/abstract/monviso_lme.inputs: $(TOP)/final.def $(TOP_ABSTRACT_FILES) FORCE
+	$(call stamp,$(TOP)/final.def $(TOP)/final.spef $(TOP_ABSTRACT_FILES),$(TOOL_VERSIONS))
+
+$(TOP)/abstract/monviso_lme.lef: $(TOP)/abstract/monviso_lme.inputs
+	$(call run,abstract,VIEW_CORNER=slow $(TOP_PNR) flow/top/abstract.tcl)
+	$(call run,abstract_typical,VIEW_CORNER=typical $(TOP_PNR) flow/top/abstract.tcl)
+	$(call run,abstract_fast,VIEW_CORNER=fast $(TOP_PNR) flow/top/abstract.tcl)
+
+$(call TOP_CORNER_LIBS,$(TOP)): $(TOP)/abstract/monviso_lme.lef ;
 
 # Layout in GDS, with the routed slice's layout in place of its abstract
 $(TOP)/final.gds: private GDS_LEFS += $(SLICE_LEF)
@@ -123,13 +143,15 @@ $(TOP)/pictures/place.inputs: $(TOP)/place.odb flow/picture.tcl flow/common.tcl 
 $(TOP)/pictures/place.png: $(TOP)/pictures/place.inputs
 	$(call run,picture,PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(SLICE_LEF) PICTURE_PNG=$@ $(PICTURE))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top abstract-top gds-top picture-top
 synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
-final-top: $(TOP)/final.gds $(TOP)/pictures/final.png $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode)_summary.rpt)
+final-top: $(TOP)/final.gds $(TOP)/pictures/final.png $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode)_summary.rpt) \
+	$(TOP)/abstract/monviso_lme.lef
+abstract-top: $(TOP)/abstract/monviso_lme.lef
 gds-top: $(TOP)/final.gds
 picture-top: $(TOP)/pictures/place.png
 

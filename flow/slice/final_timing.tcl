@@ -28,6 +28,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 read_parasitics
 
+# The constraints as this session reads them, with the port budgets'
+# reference pins and values resolved, for chip integration
+file mkdir $build/sdc
+write_sdc -no_timestamp $build/sdc/lme_slice.$::env(TIMING_MODE).sdc
+
 # Every loaded net has its parasitics
 # A driver whose net has no load, such as a full adder's unused output, has
 # no wire and no entry in the file.

@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 read_parasitics
 
+# The constraints as this session reads them, with the port budgets'
+# reference pins and values resolved, for chip integration
+file mkdir $build/sdc
+write_sdc -no_timestamp $build/sdc/monviso_lme.$::env(TIMING_MODE).sdc
+
 # Every loaded net has its parasitics
 # A driver whose net has no load, such as a full adder's unused output, has
 # no wire and no entry in the file.
@@ -68,3 +73,8 @@ set scan_enable_value [expr {$::env(TIMING_MODE) eq "shift" ? 1 : 0}]
 source flow/top/timing_report.tcl
 set clock_report $reports/final_$::env(TIMING_MODE)_arrivals.rpt
 source flow/top/clock_report.tcl
+
+# Interface paths, which the hand-off check holds the engine's timing views to
+if {$::env(TIMING_MODE) eq "func"} {
+  source flow/top/port_arcs.tcl
+}
