@@ -148,8 +148,9 @@ signoff-slice-eco: eco
 signoff-top-eco: eco signoff-slice-eco
 	$(SIGNOFF) run signoff/monviso_lme_eco.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
 
-OWN_CHECKS := flat-timing target-checks scan-flush-slice scan-flush-top four-state equiv-slice equiv-top exact-flips-frozen exact-flips-fault
-OWN_CHECKS_ECO := eco-top-unchanged flat-timing-eco target-checks-eco scan-flush-slice-eco scan-flush-top-eco four-state-eco \
+OWN_CHECKS := flat-timing target-checks scan-flush-slice scan-flush-top four-state equiv-slice equiv-top exact-flips-frozen exact-flips-fault \
+	views-check
+OWN_CHECKS_ECO := eco-top-unchanged views-check-eco flat-timing-eco target-checks-eco scan-flush-slice-eco scan-flush-top-eco four-state-eco \
 	equiv-slice-eco equiv-top-eco
 
 own-checks: $(OWN_CHECKS)

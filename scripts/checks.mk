@@ -229,3 +229,53 @@ target-checks-eco: $(ECO_TARGET_CHECKS)
 	@grep -h '^PASS\|^FAIL' $(foreach level,$(LEVELS),$(CHECKS_ECO)/targets_$(level)/targets_$(level).log $(CHECKS_ECO)/floorplan_$(level)/floorplan_$(level).log)
 
 floorplan-fault-eco: $(MOVED_MACRO)/failed
+
+# Hand-off views of the engine, frozen and ECO: the abstract's and the three
+# timing views' pins equal the DEF's by name and direction, and the views'
+# interface arcs agree with the engine's final timing at the same corner
+# within VIEWS_TOLERANCE_PS, which the integration notes derive. The same
+# check must fail on three damaged copies: the abstract without one pin, the
+# slow view without one pin, and the slow view with one ingress setup arc
+# moved by twice the tolerance.
+VIEWS_TOLERANCE_PS := 3
+VIEW_CHECKS := $(CHECKS)/views
+VIEW_CHECK_FILES := scripts/check_views.py tests/faults/damage_view.py
+VIEW_CORNERS := slow typical fast
+view_files = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/sdc/monviso_lme.func.sdc $(BUILD)/$(1)/abstract/monviso_lme.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/monviso_lme_$(corner).lib $(BUILD)/$(1)/reports/final_func_port_arcs_$(corner).rpt)
+# Arguments: build name, abstract, slow view
+view_check = python3 scripts/check_views.py --def $(BUILD)/$(1)/final.def --lef $(2) \
+	--sdc $(BUILD)/$(1)/sdc/monviso_lme.func.sdc --tolerance $(VIEWS_TOLERANCE_PS) \
+	--corner slow $(3) $(BUILD)/$(1)/reports/final_func_port_arcs_slow.rpt \
+	$(foreach corner,typical fast,--corner $(corner) $(BUILD)/$(1)/abstract/monviso_lme_$(corner).lib \
+		$(BUILD)/$(1)/reports/final_func_port_arcs_$(corner).rpt)
+
+$(VIEW_CHECKS)/monviso_lme/inputs: $(TOP)/abstract/monviso_lme.lef $(TOP)/reports/final_func_summary.rpt $(VIEW_CHECK_FILES) FORCE
+$(VIEW_CHECKS)/monviso_lme_eco/inputs: $(BUILD)/monviso_lme_eco/abstract/monviso_lme.lef $(BUILD)/monviso_lme_eco/reports/final_func_summary.rpt $(VIEW_CHECK_FILES) FORCE
+$(VIEW_CHECKS)/%/inputs:
+	$(call stamp,$(call view_files,$*) $(VIEW_CHECK_FILES),$(shell python3 --version) $(VIEWS_TOLERANCE_PS))
+
+$(VIEW_CHECKS)/%/passed: $(VIEW_CHECKS)/%/inputs
+	@rm -f $@
+	$(call view_check,$*,$(BUILD)/$*/abstract/monviso_lme.lef,$(BUILD)/$*/abstract/monviso_lme_slow.lib) \
+		> $(@D)/views.log 2>&1 || { cat $(@D)/views.log; exit 1; }
+	python3 tests/faults/damage_view.py drop-lef-pin $(BUILD)/$*/abstract/monviso_lme.lef $(@D)/dropped_pin.lef --pin m_axis_tvalid
+	! $(call view_check,$*,$(@D)/dropped_pin.lef,$(BUILD)/$*/abstract/monviso_lme_slow.lib) > $(@D)/fault_dropped_lef_pin.log 2>&1
+	grep '^FAIL views: the abstract has no pin m_axis_tvalid$$' $(@D)/fault_dropped_lef_pin.log
+	python3 tests/faults/damage_view.py drop-lib-pin $(BUILD)/$*/abstract/monviso_lme_slow.lib $(@D)/dropped_pin_slow.lib --pin s_axis_tvalid
+	! $(call view_check,$*,$(BUILD)/$*/abstract/monviso_lme.lef,$(@D)/dropped_pin_slow.lib) > $(@D)/fault_dropped_lib_pin.log 2>&1
+	grep '^FAIL views: slow view: no pin s_axis_tvalid$$' $(@D)/fault_dropped_lib_pin.log
+	python3 tests/faults/damage_view.py shift-arc $(BUILD)/$*/abstract/monviso_lme_slow.lib $(@D)/shifted_arc_slow.lib \
+		--pin 's_axis_tdata[0]' --type setup_rising --by $$(( 2 * $(VIEWS_TOLERANCE_PS) ))
+	! $(call view_check,$*,$(BUILD)/$*/abstract/monviso_lme.lef,$(@D)/shifted_arc_slow.lib) > $(@D)/fault_shifted_arc.log 2>&1
+	grep '^FAIL views: slow ingress setup s_axis_tdata\[0\]: ' $(@D)/fault_shifted_arc.log
+	@rm -f $(@D)/dropped_pin.lef $(@D)/dropped_pin_slow.lib $(@D)/shifted_arc_slow.lib
+	@grep -v '^PASS' $(@D)/views.log
+	@grep '^PASS' $(@D)/views.log
+	@touch $@
+
+.SECONDARY: $(VIEW_CHECKS)/monviso_lme/inputs $(VIEW_CHECKS)/monviso_lme_eco/inputs
+
+.PHONY: views-check views-check-eco
+views-check: $(VIEW_CHECKS)/monviso_lme/passed
+views-check-eco: $(VIEW_CHECKS)/monviso_lme_eco/passed
