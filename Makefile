@@ -131,8 +131,8 @@ ci:
 # command at each level (each slice first, since its top's levels check
 # reads the slice's run), and the project's own checks on both builds:
 # flat timing, the targets, scan shift through every chain, the four-state
-# runs, equivalence, and the ECO's one-bit test on the frozen RTL with its
-# bit-7 fault case. Every part runs, and the target fails at the end if
+# runs, equivalence, the engine's hand-off views against its final timing,
+# and the ECO's one-bit test on the frozen RTL with its bit-7 fault case. Every part runs, and the target fails at the end if
 # one failed. SIGNOFF_FLAGS goes to every whole run (--release, say).
 SIGNOFF_FLAGS ?=
 

@@ -128,22 +128,23 @@ $(ECO_TOP)/gds.inputs: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLICE)/
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 	$(call run,gds,$(MERGE_GDS) -rd def_file=$(ECO_TOP)/final.def -rd gds_file=$@)
 
-.PHONY: synth-slice-eco eco-slice-stage final-slice-eco final-top-eco eco
+.PHONY: synth-slice-eco eco-slice-stage final-slice-eco final-top-eco abstract-top-eco eco
 synth-slice-eco: $(ECO_SLICE)/synth/netlist.v
 eco-slice-stage: $(ECO_SLICE)/eco.odb
 final-slice-eco: synth-slice-eco $(ECO_SLICE)/final.gds $(ECO_SLICE)/abstract/lme_slice.lef $(ECO_SLICE)/pictures/final.png \
 	$(foreach mode,$(SLICE_MODES),$(ECO_SLICE)/reports/final_$(mode)_summary.rpt)
-final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(ECO_TOP)/reports/final_$(mode)_summary.rpt) \
-	$(ECO_TOP)/abstract/monviso_lme.lef
+final-top-eco: final-slice-eco $(ECO_TOP)/final.gds $(foreach mode,func shift,$(ECO_TOP)/reports/final_$(mode)_summary.rpt)
+abstract-top-eco: $(ECO_TOP)/abstract/monviso_lme.lef
 eco: final-top-eco handoff-views-eco
 
 CLEAN_DIRS += $(ECO_SLICE) $(ECO_TOP)
 
 # The ECO top keeps the frozen top's layout
-# The sign-off command's frozen check will not compare a layout with itself,
-# so this check stands in for it: the ECO top's database, DEF, netlist and
-# parasitics must equal the frozen top's byte for byte, and the check must
-# fail on a copy with one cell moved.
+# The sign-off command's frozen check proves the ECO top's ports, netlist and
+# clock tree unchanged from the frozen top's netlist; a layout start equal to
+# the final layout would show nothing, so the layout's sameness is held here:
+# the ECO top's database, DEF, netlist and parasitics must equal the frozen
+# top's byte for byte, and the check must fail on a copy with one cell moved.
 ECO_TOP_SAME := $(BUILD)/checks/eco/top_unchanged
 
 $(ECO_TOP_SAME)/passed: $(ECO_TOP)/final.def FORCE

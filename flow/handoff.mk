@@ -79,13 +79,13 @@ handoff-views-eco: $(call SLICE_HANDOFF_VIEWS,eco)
 handoff-frozen-slice: final-slice abstract-slice handoff-views-frozen
 	$(call slice_handoff,frozen,$(SLICE),lme_slice,monviso_lme)
 
-handoff-frozen-top: final-top
+handoff-frozen-top: final-top abstract-top
 	$(call top_handoff,frozen,monviso_lme,$(TOP))
 
 handoff-eco-slice: final-slice-eco handoff-views-eco
 	$(call slice_handoff,eco,$(SLICE_ECO),lme_slice_eco,monviso_lme_eco)
 
-handoff-eco-top: final-top-eco final-top
+handoff-eco-top: final-top-eco final-top abstract-top-eco
 	$(call top_handoff,eco,monviso_lme_eco,$(TOP_ECO) $(TOP))
 
 handoff-frozen: handoff-frozen-slice handoff-frozen-top

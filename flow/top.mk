@@ -106,7 +106,8 @@ $(TOP)/sdc/monviso_lme.%.sdc: $(TOP)/reports/final_%_summary.rpt ;
 $(TOP)/reports/final_func_port_arcs_%.rpt: $(TOP)/reports/final_func_summary.rpt ;
 
 # Abstract and timing views of the engine for chip integration, one corner a
-# session, with the slices by their views
+# session, with the slices by their views. They are made for the hand-off
+# and its view check, not with the flow.
 TOP_ABSTRACT_FILES := flow/top/abstract.tcl $(TOP_VIEW_FILES) $(TOP_SDC)
 TOP_CORNER_LIBS = $(foreach corner,slow typical fast,$(1)/abstract/monviso_lme_$(corner).lib)
 
@@ -149,8 +150,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
-final-top: $(TOP)/final.gds $(TOP)/pictures/final.png $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode)_summary.rpt) \
-	$(TOP)/abstract/monviso_lme.lef
+final-top: $(TOP)/final.gds $(TOP)/pictures/final.png $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode)_summary.rpt)
 abstract-top: $(TOP)/abstract/monviso_lme.lef
 gds-top: $(TOP)/final.gds
 picture-top: $(TOP)/pictures/place.png
