@@ -38,7 +38,7 @@ monviso_lme,exceptions,14
 monviso_lme,hold_slack_ns,0.005517
 monviso_lme,max_delays_ns,0.6667
 monviso_lme,period_ns,0.6667
-monviso_lme,power_mw,1043.8
+monviso_lme,power_mw,1042.16
 monviso_lme,setup_slack_ns,0.010733
 monviso_lme,synth_cells,24429
 monviso_lme,timed_endpoints,31276
@@ -52,7 +52,7 @@ monviso_lme_eco,exceptions,14
 monviso_lme_eco,hold_slack_ns,0.005517
 monviso_lme_eco,max_delays_ns,0.6667
 monviso_lme_eco,period_ns,0.6667
-monviso_lme_eco,power_mw,1043.8
+monviso_lme_eco,power_mw,1042.64
 monviso_lme_eco,setup_slack_ns,0.010733
 monviso_lme_eco,synth_cells,24429
 monviso_lme_eco,timed_endpoints,31276
