@@ -136,17 +136,26 @@ ci:
 # one failed. SIGNOFF_FLAGS goes to every whole run (--release, say).
 SIGNOFF_FLAGS ?=
 
+# A whole run's output is kept as build/signoff/NAME.log, which the hand-off
+# folder takes as its sign-off summary, and the target ends as the run did
+define signoff_run
+	@mkdir -p $(BUILD)/signoff
+	{ $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff/$(1).status; } 2>&1 \
+		| tee $(BUILD)/signoff/$(1).log
+	@exit $$(cat $(BUILD)/signoff/$(1).status)
+endef
+
 signoff-slice: flow
-	$(SIGNOFF) run signoff/lme_slice.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+	$(call signoff_run,lme_slice)
 
 signoff-top: flow signoff-slice
-	$(SIGNOFF) run signoff/monviso_lme.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+	$(call signoff_run,monviso_lme)
 
 signoff-slice-eco: eco
-	$(SIGNOFF) run signoff/lme_slice_eco.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+	$(call signoff_run,lme_slice_eco)
 
 signoff-top-eco: eco signoff-slice-eco
-	$(SIGNOFF) run signoff/monviso_lme_eco.toml -D build=$(BUILD) -j 4 $(SIGNOFF_FLAGS)
+	$(call signoff_run,monviso_lme_eco)
 
 OWN_CHECKS := flat-timing target-checks scan-flush-slice scan-flush-top four-state equiv-slice equiv-top exact-flips-frozen exact-flips-fault \
 	views-check

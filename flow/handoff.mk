@@ -61,6 +61,8 @@ define top_handoff
 	$(PACK) --folder $(HANDOFF)/$(1)/monviso_lme --name $(2) --report $(SIGNOFF_REPORTS)/$(2)/report.json \
 		--summary $(SIGNOFF_REPORTS)/$(2).log --judged monviso_lme.def --judged monviso_lme.gds \
 		--note "monviso_lme.spef=slow and fast corners (the kit has one set of extraction rules)" \
+		$(foreach corner,slow typical fast,--note "monviso_lme_$(corner).lib=func mode; delay arcs carry no derate, check arcs the engine's own") \
+		--note "monviso_lme.lef=supply pins on every M8 and M9 strap; obstructions M1 to M9" \
 		$(foreach file,odb def gds v spef,monviso_lme.$(file)=$(subst $(space),$(comma),$(foreach folder,$(3),$(folder)/final.$(file)))) \
 		$(foreach mode,$(TOP_MODES),monviso_lme.$(mode).sdc=$(firstword $(3))/sdc/monviso_lme.$(mode).sdc) \
 		monviso_lme.lef=$(firstword $(3))/abstract/monviso_lme.lef \

@@ -29,19 +29,45 @@ if {$corner eq "slow"} {
   puts -nonewline $channel $text
   close $channel
 
-  # The abstract must give the supply pins on the M8 and M9 straps, as the
-  # grid has them, and an obstruction on every routing layer that the
-  # engine or its slices use (M1 to M9).
-  foreach supply [list $power_net $ground_net] {
-    if {![regexp "\n\\s*PIN $supply\n(.*?)\n\\s*END $supply\n" $text -> body]} {
+  # Supply pins
+  # The writer takes a supply pin's shapes from the DEF pin, which holds
+  # the M9 straps but only the ends of the M8 straps at the die's edge (and
+  # rail ends on M1, M2 and M6). The chip joins the engine's grid from above,
+  # so each supply pin is written as every M8 and M9 strap of its rail, as
+  # the grid has them.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {supply use} [list $power_net POWER $ground_net GROUND] {
+    set port "    PORT\n"
+    foreach layer {M8 M9} {
+      set rects {}
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+            continue
+          }
+          lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+      }
+      if {[llength $rects] == 0} {
+        error "abstract: the grid has no $layer strap of $supply"
+      }
+      append port "      LAYER $layer ;\n[join [lsort -unique $rects] \n]\n"
+      puts "abstract: $supply pin with [llength [lsort -unique $rects]] $layer straps"
+    }
+    append port "    END\n"
+    set pin "  PIN $supply\n    DIRECTION INOUT ;\n    USE $use ;\n$port  END $supply\n"
+    if {[regsub "\n  PIN $supply\n.*?\n  END $supply\n" $text "\n$pin" text] != 1} {
       error "abstract: no supply pin $supply in $out/monviso_lme.lef"
     }
-    foreach layer {M8 M9} {
-      if {![regexp "LAYER $layer ;" $body]} {
-        error "abstract: the supply pin $supply has no $layer shape in $out/monviso_lme.lef"
-      }
-    }
   }
+  set channel [open $out/monviso_lme.lef w]
+  puts -nonewline $channel $text
+  close $channel
+
+  # An obstruction on every routing layer that the engine or its slices
+  # use (M1 to M9)
   if {![regexp {\n\s*OBS\n(.*?)\n\s*END\n} $text -> obstructions]} {
     error "abstract: no obstruction in $out/monviso_lme.lef"
   }
