@@ -46,7 +46,10 @@ Port budgets count from the mean clock arrival at the port registers, not from
 the clock pin. Each file sources the sign-off helper and takes the clock with
 its reference pin from ``at_mean_arrival``. Before the clock tree is built that
 is the ideal clock, and after it the register nearest the mean, so insertion
-delay spends none of a budget.
+delay spends none of a budget. Each level's final timing session writes its
+constraints out again with that reference pin and every value resolved
+(``build/LEVEL/sdc/LEVEL.MODE.sdc``); those files stand alone, and the
+hand-off folders carry them in place of these sources.
 
 Top ports
 ---------

@@ -5,8 +5,8 @@ Monviso-LME is handed to chip integration as one hard block, the top
 ``monviso_lme`` (359.964 x 694.170 um), which holds the spine, the register
 block and four copies of the hardened slice ``lme_slice`` (164.970 x
 329.940 um). Both levels come with their database, DEF, GDS, netlist,
-parasitics, constraints and sign-off report, and the slice also with its
-abstract, timing views, pin order and boundary budgets. These notes cover what
+parasitics, constraints, abstract, timing views and sign-off report, and the
+slice also with its pin order and boundary budgets. These notes cover what
 the chip needs to know to place, feed, clock, reset and test the engine.
 
 Unless a figure names another run, it comes from the third pass, the build
@@ -19,8 +19,17 @@ on the same build. The release run of commit ``1328ad3`` (run record
 DEF, netlists, parasitics and views byte for byte, and its whole sign-off runs
 and own checks gave the same figures; the folders that it filled with ``make
 handoff`` are the release's hand-off. Its ECO top ended SIGNOFF FAIL on the
-``frozen`` item alone, a tool row in ``signoff/pending`` (the command will not
-compare the ECO top's layout with the frozen top's, which it equals).
+``frozen`` item alone. That was a fault of the ECO top's configuration, not of
+the command: it asked for the top's layout to be compared with the frozen
+top's, which it equals byte for byte, and the command stops on a layout start
+equal to the final layout, since such a comparison can show nothing. The
+item then stood as a ``tool:`` row in ``signoff/pending``, which did not hold.
+Release 1.1 (run record *Release 1.1 run*) starts the ECO top's check at the
+frozen top's final netlist and keeps its ports, netlist and clock tree; the
+layout's sameness stays with the project's own checks (see *Case-insensitive
+compare (ECO)*). Release 1.1 also hands over the engine's own abstract and
+timing views and constraints that stand alone, and judges the tops' power and
+drop with each slice at its own run's power.
 
 Hand-off folders
 ----------------
@@ -55,7 +64,9 @@ views must also be the ones that the top's sign-off read.
        the slow and the fast corner share)
      - both
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - the level's constraints in each mode
+     - the level's constraints in each mode, as its final timing session wrote
+       them: the port budgets' reference pins and every value resolved, so
+       that the file stands alone (see *Constraints that a chip flow reads*)
      - both
    * - ``lme_slice.lef``
      - abstract, with ``SYMMETRY X Y`` for the mirrored pair
@@ -63,6 +74,15 @@ views must also be the ones that the top's sign-off read.
    * - ``lme_slice_slow.lib``, ``lme_slice_typical.lib``, ``lme_slice_fast.lib``
      - timing views, one corner each
      - slice
+   * - ``monviso_lme.lef``
+     - the engine's abstract: outline, signal pins as placed, ``VDD`` and
+       ``VSS`` on the M8 and M9 straps, obstructions on M1 to M9, ``SYMMETRY X
+       Y`` (see *Views of the engine*)
+     - top
+   * - ``monviso_lme_slow.lib``, ``monviso_lme_typical.lib``,
+       ``monviso_lme_fast.lib``
+     - the engine's timing views of the ``func`` mode, one corner each
+     - top
    * - ``lme_slice_pins.txt``
      - pin order (committed as ``handoff/lme_slice_pins.txt``)
      - slice
@@ -77,14 +97,116 @@ views must also be the ones that the top's sign-off read.
      - every file with its size, sha256, source and notes
      - both
 
-The ECO top takes each file from the ECO build where there is one and from
-the frozen top otherwise, and its manifest names the source of each. The
-frozen folders were built from the third-pass build, the ECO folders from
-the ECO build of the run record *ECO: case-insensitive compare*.
+The ECO top takes its database, DEF, GDS, netlist and parasitics from the ECO
+build where there is one and from the frozen top otherwise, and its manifest
+names the source of each; its constraints and views are its own, written with
+the ECO slices' views.
 
-The level SDC files source the sign-off command's helper for the port
-budgets' reference (``at_mean_arrival``), so a chip flow that reads them needs
-that file or an equivalent of its own. The budget files do not.
+Constraints that a chip flow reads
+----------------------------------
+
+The committed constraints (``sdc/lme_slice.*.sdc``, ``sdc/monviso_lme.*.sdc``)
+are the flow's sources. They source the sign-off command's helper, which
+picks each port budget's reference pin (``at_mean_arrival``) from the clock
+tree of the layout in hand, so they cannot be read without it. The hand-off
+folders hold instead each level's constraints in each mode as its final
+timing session wrote them (``write_sdc``, after the parasitics and the
+constraints were read): every port delay names its reference pin, and every
+value is a number. A chip flow reads these:
+
+- ``monviso_lme.func.sdc`` and ``monviso_lme.shift.sdc`` to time the engine
+  alone, as its sign-off did, with its netlist and parasitics;
+- ``lme_slice.func.sdc`` and ``lme_slice.shift.sdc`` likewise for a slice;
+- ``lme_slice_budgets.func.sdc`` and ``.shift.sdc`` for the budgets at a
+  slice's pins (these never needed the helper).
+
+Read alone in a session with the top's netlist, parasitics and the slice
+views, the written ``func`` and ``shift`` files gave the same worst setup and
+hold slack at every corner as the sources did (``func``: +11.0 / +25.4 ps at
+SS, +97.7 / +16.3 ps at TT, +122.9 / +9.1 ps at FF; the flow's own timing,
+commit ``9f59f92``). Where the chip times the engine as a block, it reads the
+engine's views and its own constraints, not these files.
+
+Views of the engine
+-------------------
+
+Chip integration places the engine twice as one hard block. Its abstract and
+timing views are made from the routed top, with the slices by their own
+views, in the same way as the slice's: ``write_abstract_lef`` with the
+occupied layers taken as obstructions, and ``write_timing_model`` in a session
+with one corner loaded, from a copy of the ``func`` constraints without
+``set_driving_cell`` (a model would otherwise count the clock pin's driver
+into every arc), after the extracted parasitics were read
+(``flow/top/abstract.tcl``).
+
+- ``monviso_lme.lef``: the 359.964 x 694.170 um outline, the 570 signal pins
+  on their placed M5 shapes at the die's edges, ``VDD`` and ``VSS`` as ``USE
+  POWER`` and ``USE GROUND`` pins with every M8 and M9 strap of their rail
+  (and the M1, M2 and M6 shapes that the grid gives the rail at the die's
+  edge), an obstruction over the whole die on every layer from M1 to M9 (the
+  engine's wiring, mesh and slices fill them all), and ``SYMMETRY X Y``, so
+  that a copy may stand mirrored. The script stops if a supply pin lacks its
+  M8 or M9 shapes or a layer from M1 to M9 lacks its obstruction.
+- ``monviso_lme_{slow,typical,fast}.lib``: the ``func`` mode at SS, TT and FF
+  (scan enable held low). Inputs carry setup and hold arcs to their clock,
+  outputs clock-to-output arcs, both clock pins their insertion as minimum and
+  maximum clock tree paths (``core_clk`` 424 to 445 ps at SS, 303 to 313 ps
+  at FF, over the slew index), the reset pins a setup arc from their
+  one-period maximum delay, and ``scan_en`` no arc (constant in ``func``).
+  The engine's timing exceptions between its clocks lie inside it and are
+  left out of the model, which is what the writer warns of.
+- Derates: the views' delay arcs (clock to output, clock tree paths) carry no
+  on-chip-variation derate, and their check arcs (setup, hold) carry the
+  engine's own (0.95 early, 1.05 late). A chip flow derates the engine's
+  delay arcs as any cell's, which is how the top's own timing treated the
+  slices' views.
+
+The hand-off check (``make views-check``, ``make views-check-eco``, among
+``make signoff``'s own checks, ``scripts/check_views.py``) holds the views to
+the layout and its timing:
+
+- the abstract's pins, and every timing view's signal and supply pins, equal
+  the top's DEF pins by name and direction (supplies by name and use);
+- at each corner, every setup arc of the ingress, match and APB inputs, and
+  every clock-to-output arc of their outputs, agrees with the same port's
+  worst path in the top's final timing at that corner, within 3 ps. The
+  final timing session writes those paths with their clock paths expanded
+  (``flow/top/port_arcs.tcl``). For an input the check takes the data delay
+  from the pin to the capturing register plus its setup time less the
+  capture clock's delay from the clock pin, and reads the view's table at
+  the clock pin's and the input pin's slews there; for an output it takes the
+  time from the clock pin to the output pin, and reads the view at the clock
+  pin's slew and the output net's total load there, times the late derate.
+
+The tolerance of 3 ps lies between what separates a correct table model from
+the timing it was made from and the smallest fault of a view that the check
+must catch:
+
+- A correct view differs from final timing by its tables' linear
+  interpolation between index points, by the waveform at the pin (a table is
+  indexed by a ramp of the given slew, while final timing drives every input
+  and the clock pin through the specification's ``BUFx4_ASAP7_75t_R``), and
+  by rounding (two decimals in the views, three in the reports). Over the
+  1,545 arcs of each build compared at three corners (515 a corner), the
+  largest difference was 1.81 ps (a setup arc at SS, the view the more
+  pessimistic) and the largest on a clock-to-output arc 0.76 ps (flow build
+  of commit ``9f59f92``; the release run's figures are in its record). A
+  bound from the tables' second differences is looser, up to 5 ps on the
+  clock-to-output tables' coarse load index (1.6, 11.5, 46 and 92 fF), and is
+  not what the check uses.
+- The faults seen in making such views are ten times larger: a view written
+  with the slow corner loaded gives the fast corner's clock-to-output tens of
+  picoseconds too late; a driving cell kept in the constraints counts about
+  25 ps into every arc; a clock-to-output arc read without the late derate is
+  5% short, 20 ps at FF and 35 ps at SS here.
+
+3 ps leaves 1.2 ps above the largest difference seen and catches each of
+those faults by a factor of six or more; it is 0.45% of the 666.7 ps period.
+
+The check must fail on three damaged copies, which it builds itself each
+time: the abstract without ``m_axis_tvalid``, the slow view without
+``s_axis_tvalid``, and the slow view with the late setup tables of
+``s_axis_tdata[0]`` moved by 6 ps (twice the tolerance).
 
 Slice placement
 ---------------
@@ -432,6 +554,19 @@ frozen, so the slice's pins, their order and its budgets do not change, and
 the top takes the ECO slice in its four places with the ECO slice's timing
 views. The top's own database is the frozen one. The hand-off folders lie
 under ``build/handoff/eco``.
+
+The ECO top's sign-off checks the top against the frozen top in two parts.
+The command's ``frozen`` check starts at the frozen top's final netlist and
+proves the ECO top's ports, every cell and connection, and its clock tree
+unchanged. A layout start would show nothing, since the ECO top's database,
+DEF, netlist and parasitics are copies of the frozen top's, and the command
+stops on a start equal to the final layout. So the layout's sameness is
+held by the project's own checks: ``make eco-top-unchanged`` (database, DEF,
+netlist and parasitics equal the frozen top's byte for byte, and a copy with
+one cell moved is told apart) and the floorplan check held to the frozen DEF
+(die, pins and slice places). The ECO top's power and drop are judged with
+each ECO slice at the ECO slice's own run's power (254.99 mW), and its views
+and constraints are written with the ECO slices' views.
 
 For each of the 64 bytes the ECO adds a letter test on the history byte and
 one gate after the bit-5 compare gate, and one flag buffer a bank: 470 cells,

@@ -246,3 +246,18 @@ die, pins and slice places to the frozen DEF.
 
 Not run: the release runs of either build, and other draws of the DRC
 windows for the ECO build.
+
+What followed
+-------------
+
+The ``tool:`` row did not hold. The fault was in the ECO top's configuration,
+not in the command: its ``[frozen]`` table asked for the top's layout to be
+compared with the frozen top's, which it equals byte for byte, and the
+command stops on a layout start equal to the final layout because such a
+comparison can show nothing. From commit ``29070c1`` the table starts at the
+frozen top's final netlist and keeps the ports, the netlist and the clock
+tree, which the command compares from a netlist start; a trial with
+``--only frozen`` on the working build passed 3 of 3 items with 0 changes.
+The layout's sameness stays with ``make eco-top-unchanged`` and the floorplan
+check, the row was taken out of ``signoff/pending``, and the ECO top's whole
+run is in the record *Release 1.1 run*.

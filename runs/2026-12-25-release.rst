@@ -222,3 +222,18 @@ After the release run
   4``, on the working build, whose layout equals the release run's) passed:
   113 of 561 windows, no judged marker, 70,112 markers in the 13 rules that
   stock blocks break too, 46 minutes.
+
+What followed
+-------------
+
+The ``tool:`` row did not hold. The fault was in the ECO top's configuration,
+not in the command: its ``[frozen]`` table asked for the top's layout to be
+compared with the frozen top's, which it equals byte for byte, and the
+command stops on a layout start equal to the final layout because such a
+comparison can show nothing. From commit ``29070c1`` the table starts at the
+frozen top's final netlist and keeps the ports, the netlist and the clock
+tree, which the command compares from a netlist start; a trial with
+``--only frozen`` on the working build passed 3 of 3 items with 0 changes.
+The layout's sameness stays with ``make eco-top-unchanged`` and the floorplan
+check, the row was taken out of ``signoff/pending``, and the ECO top's whole
+run is in the record *Release 1.1 run*.

@@ -259,7 +259,7 @@ figure is an estimate.
      - 222,925
    * - `release 1.0 <2026-12-25-release.rst>`_, func, sign-off slack
      - ECO top
-     - GDS, release run (FAIL on the frozen tool row)
+     - GDS, release run (FAIL on ``frozen``, a fault of its configuration; see the record)
      - +10.7
      - 0
      - +5.5
@@ -277,13 +277,31 @@ figure is an estimate.
      - 33,935
    * - `ECO with the added tests <2026-12-25-eco-tests.rst>`_, func, sign-off slack
      - ECO top
-     - GDS, whole sign-off run, release bars (FAIL on the frozen tool row)
+     - GDS, whole sign-off run, release bars (FAIL on ``frozen``, a fault of its configuration; see the record)
      - +10.7
      - 0
      - +5.5
      - 0
      - 0
      - 222,925
+   * - `release 1.1 <2026-12-26-release-1.1.rst>`_, func, sign-off slack
+     - slice
+     - GDS, release run (PASS)
+     - +2.5
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 33,887
+   * - `release 1.1 <2026-12-26-release-1.1.rst>`_, func, sign-off slack
+     - ECO slice
+     - GDS, release run (PASS)
+     - +2.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 33,935
 
 Area is the design area that the flow reports (cells and macros), in um2.
 

@@ -1,0 +1,159 @@
+Release 1.1 run
+===============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of
+``f3b4ea1`` with an empty build folder, plain make as the README says, from
+23:35 UTC on 2026-12-25. It built the frozen and the ECO build to GDS from
+committed files, made the whole sign-off run of each level of each build
+with the release bars (two runs side by side, ``-j 4`` each), and ran the
+project's own checks on both builds. A first start at 23:27 from ``9f59f92``
+was stopped by hand during the slice's clock tree stage, when the engine's
+abstract was found to give its supply pins only the M8 straps' ends at the
+die's edge; ``f3b4ea1`` writes every M8 and M9 strap.
+
+Before the run
+--------------
+
+- The changes of this release: the ECO top's ``[frozen]`` table starts at the
+  frozen top's final netlist with ``keep = ["ports", "netlist",
+  "clock_tree"]``, and its ``tool:`` row left ``signoff/pending``
+  (``29070c1``); each top takes every slice at its own run's power
+  (``29070c1``); the engine's abstract and timing views, the written
+  constraints, and the view check (``5e52299``, ``b805173``, ``432d9a9``,
+  ``f3b4ea1``).
+- A trial of the new ``[frozen]`` table alone (``--only frozen``) on the
+  working build passed 3 of 3 items with 0 changes each.
+- The figures that the power change moves were recorded in runs of their own
+  (``--only power --record``, commit ``9f59f92``): the frozen top's power
+  1,043.8 to 1,042.16 mW, the ECO top's 1,043.8 to 1,042.64 mW.
+
+Builds
+------
+
+``make flow eco`` took 29 minutes (23:35 to 00:04, stages at four threads,
+with the own checks that need only the flow starting beside it). The rebuilt
+final DEF, netlists, parasitics, timing views and written constraints of the
+slice, the ECO slice and the top, and the engine's abstract and views, are
+byte for byte those of the working build on which the views were made and
+first checked.
+
+Whole runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time (UTC)
+     - verdict
+     - checks
+   * - ``lme_slice``
+     - 00:04 to 01:34
+     - SIGNOFF PASS
+     - 31 passed; frozen, antenna and levels not applicable
+   * - ``lme_slice_eco``
+     - 00:10 to 01:49
+     - SIGNOFF PASS
+     - 32 passed; antenna and levels not applicable
+   * - ``monviso_lme``
+     - from 01:40
+     - under way when this was written
+     - every check that had ended had passed
+   * - ``monviso_lme_eco``
+     - from 01:49
+     - under way when this was written
+     - every check that had ended had passed, ``frozen`` among them
+
+Verdict lines, as the runs printed them:
+
+.. code-block:: text
+
+   SIGNOFF PASS lme_slice: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lme_slice_eco: 32 passed; not applicable: antenna, levels
+
+The ECO top's ``frozen`` check, from its run:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 122 s
+
+The tops' DRC ran on the same 504 of 2520 windows (seed 1) side by side, at
+about 2.7 windows a minute each, and was most of their time.
+
+Figures
+-------
+
+The slices' figures equal release 1.0's (setup func +2.5 / +2.6 ps at SS,
+hold +10.9 ps at FF, drop 0.725% / 0.726%, power 254.87 / 254.99 mW,
+mutants 28 of 30 and 19 of 20, coverage 100%, ECO size 478, 0, 23, 6 and
+1,310). The tops' figures follow when their runs end.
+
+The engine's views
+------------------
+
+``make views-check`` and ``make views-check-eco`` (among the own checks)
+passed on both builds. Their output on the frozen build:
+
+.. code-block:: text
+
+   abstract build/monviso_lme/abstract/monviso_lme.lef: 572 pins against 572 in the DEF
+   late derate 1.05 from build/monviso_lme/sdc/monviso_lme.func.sdc, applied to the views' delay arcs
+   slow view build/monviso_lme/abstract/monviso_lme_slow.lib: 570 signal and 2 supply pins against 570 and 2 in the DEF
+   typical view build/monviso_lme/abstract/monviso_lme_typical.lib: 570 signal and 2 supply pins against 570 and 2 in the DEF
+   fast view build/monviso_lme/abstract/monviso_lme_fast.lib: 570 signal and 2 supply pins against 570 and 2 in the DEF
+   fast     APB clock to output        34 arcs, largest difference   +0.22 ps (apb_prdata[22])
+   fast     APB setup                  49 arcs, largest difference   +1.04 ps (apb_paddr[7])
+   fast     ingress clock to output     1 arcs, largest difference   -0.13 ps (s_axis_tready)
+   fast     ingress setup             293 arcs, largest difference   +1.02 ps (s_axis_tkeep[23])
+   fast     match clock to output     137 arcs, largest difference   -0.41 ps (m_axis_tdata[51])
+   fast     match setup                 1 arcs, largest difference   +0.48 ps (m_axis_tready)
+   slow     APB clock to output        34 arcs, largest difference   +0.76 ps (apb_prdata[4])
+   slow     APB setup                  49 arcs, largest difference   +1.81 ps (apb_paddr[9])
+   slow     ingress clock to output     1 arcs, largest difference   -0.52 ps (s_axis_tready)
+   slow     ingress setup             293 arcs, largest difference   +1.61 ps (s_axis_tkeep[23])
+   slow     match clock to output     137 arcs, largest difference   -0.56 ps (m_axis_tdata[13])
+   slow     match setup                 1 arcs, largest difference   +0.63 ps (m_axis_tready)
+   typical  APB clock to output        34 arcs, largest difference   +0.49 ps (apb_prdata[4])
+   typical  APB setup                  49 arcs, largest difference   +1.46 ps (apb_paddr[7])
+   typical  ingress clock to output     1 arcs, largest difference   -0.45 ps (s_axis_tready)
+   typical  ingress setup             293 arcs, largest difference   +1.48 ps (s_axis_tkeep[23])
+   typical  match clock to output     137 arcs, largest difference   -0.75 ps (m_axis_tdata[84])
+   typical  match setup                 1 arcs, largest difference   +0.70 ps (m_axis_tready)
+   PASS views: the abstract's and every timing view's pins equal the DEF's, and every interface arc lies within 3 ps of final timing
+
+The ECO build's check runs after the ECO top's whole run. The check failed, as it must, on each
+of the three damaged copies that it builds (the lines that it grepped for):
+
+.. code-block:: text
+
+   FAIL views: the abstract has no pin m_axis_tvalid
+   FAIL views: slow view: no pin s_axis_tvalid
+   FAIL views: slow ingress setup s_axis_tdata[0]: the view gives -155.53 ps, final timing -162.12 ps (+6.60 ps)
+
+Before the tolerance was fixed, a first version of the check that read the
+views' clock-to-output arcs without the late derate failed on every such arc
+(19 to 39 ps short, 5%), which is how the views' treatment of derates was
+found (``tools/README.rst``, Notes).
+
+Own checks
+----------
+
+The own checks that had ended when this was written passed: flat timing of
+both builds (func +3.5 / +3.3 ps setup at SS, +9.2 ps hold at FF; shift
++217.8 ps), the slice's clock checks, ``make eco-top-unchanged`` and ``make
+views-check``.
+
+Not checked
+-----------
+
+- The DRC deck ran on the windows of seed 1 (113 of 561 at the slice, 504 of
+  2520 at the top), as in every release run. Other draws passed earlier on
+  layouts equal to these (slice seeds 2 to 4, ECO slice seeds 2 and 3, top
+  seeds 2 and 3); the windows that no draw took were not checked.
+- Every timing figure rests on the SRAMs' typical-only views with a 10%
+  derate.
+- The engine's views cover the ``func`` mode only, and their arcs were
+  compared with final timing at the setup and clock-to-output arcs of the
+  ingress, match and APB pins; hold arcs, reset and scan pins' arcs, and the
+  clock tree paths were not compared.
+- CI was not run on this commit during the session.

@@ -25,107 +25,103 @@ as an ECO on the frozen slice's final database (`flow/eco/nocase.tcl`), with
 its RTL and test changes as patches in `eco/` that make applies to a copy of
 the sources.
 
-**Release 1.0** is commit `1328ad3`. The release run (`make signoff` with
-`SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty
-build folder; run record *Release 1.0 run*) built both builds to GDS from
-committed files, made the whole sign-off run of each level of each build with
-the release bars, ran the project's own checks of both builds, and then
-`make handoff` filled the hand-off folders. Every figure below comes from that
-run unless its row names another. Later commits change the stage stamp of the
-make files (`1bdc155`, after the release run's top equivalence check stopped
-on two makes writing one stamp file), add tests to the ECO build
-(`eco/30-exact-flips.patch`, `eco/40-mutant-tests.patch`,
-`eco/50-mutant-tests.patch`) and two own checks of the frozen build
-(`make exact-flips-frozen`, `make exact-flips-fault`), and change documents.
-No RTL, constraint or layout changed after the release. With the new tests,
-the ECO slice's whole run at the release bars (sources of `caf243f`, patches
-10 to 40) ended SIGNOFF PASS, and the ECO top's (commit `b26529b`) failed
-only `frozen` again, both with the release run's figures. The ECO slice's
-design, bench, coverage, mutant and gate-level checks then passed with patch
-50 as well (`4d08a10`). The run records *One-bit test of the exact compare*,
-*Mutant draws of the ECO slice* and *ECO sign-off with the added tests* hold
-these runs.
+**Release 1.1** is not yet declared. Its release run (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `f3b4ea1` with an
+empty build folder, then `make handoff`; run record *Release 1.1 run*)
+started at 23:35 UTC on 2026-12-25. Both slices' whole runs ended SIGNOFF
+PASS (`lme_slice` 31 passed, `lme_slice_eco` 32 passed) with release 1.0's
+figures, and the ECO top's `frozen` check passed 3 of 3 items; the tops' whole
+runs were still in their DRC windows when this was written, and the release
+is declared only once every whole run has ended SIGNOFF PASS and `make
+signoff` has exited 0. Until then the figures below are release 1.0's
+(commit `1328ad3`), but for power and drop, which the rows name.
 
-- Frozen build: **signed off** at the release bars. `lme_slice` and then
-  `monviso_lme` ended SIGNOFF PASS in the release run.
-- ECO build: the slice is **signed off** at the release bars (`lme_slice_eco`
-  ended SIGNOFF PASS in the release run). The ECO top is **open**: its release
-  run passed 30 checks and failed only `frozen`, which stands in
-  `signoff/pending` as a tool row. The ECO top keeps the frozen top's layout
-  byte for byte, and the command stops with "frozen.start is the final layout
-  itself" instead of finding no change; a release run allows no open item.
-  `make eco-top-unchanged` stands in (the ECO top's database, DEF, netlist
-  and parasitics equal the frozen top's), and the floorplan check holds its
-  die, pins and slice places to the frozen DEF. The check was tried again
-  with the same command version before the release run and stopped the same
-  way.
-- The release run rebuilt the same layouts as the earlier working build,
-  byte for byte for DEF, netlists, parasitics and views; the GDS files differ
-  only in their date records. Its record checks found every main figure within
-  2% of `runs/signoff.csv`.
+- Frozen build: **signed off** at the release bars in release 1.0
+  (`lme_slice` and `monviso_lme` SIGNOFF PASS); its slice again in the
+  release 1.1 run.
+- ECO build: the slice is **signed off** at the release bars (release 1.0,
+  and again in the release 1.1 run). The ECO top is **open** until its
+  release 1.1 run ends: in release 1.0 it failed only `frozen`, a fault of
+  its configuration (below).
+
+Release 1.1 follows release 1.0 (commit `1328ad3`, run record *Release 1.0
+run*), whose figures it repeats but for power and drop. Release 1.0 signed
+off the frozen build and the ECO slice; its ECO top ended SIGNOFF FAIL on the
+`frozen` item alone, which it listed as a `tool:` row in `signoff/pending`.
+That row did not hold: the fault was the ECO top's configuration, which asked
+the command to compare the top's layout with the frozen top's, which it
+equals byte for byte, and the command rightly stops on a layout start equal to
+the final layout. Release 1.1 starts that check at the frozen top's final
+netlist (ports, netlist and clock tree), and keeps the layout's sameness with
+the project's own checks (`make eco-top-unchanged` and the floorplan check).
+It also hands over the engine's own abstract and timing views with a check
+of them against its final timing, constraints that stand alone, and the
+summary of each whole run; and it judges each top's power and drop with every
+slice at its own run's power (254.87 mW frozen, 254.99 mW ECO) in place of
+the first full pass's 255.28 mW.
 
 The ECO's compare-path figures come from `make path-reports` on the same ECO
 layout (record *Worst paths of the frozen build*, and the ECO record for
 after the ECO). Both levels' and both builds' recorded figures are in
-`runs/signoff.csv`. A clean CI run of `17f4d49` passed in 25 minutes on an
-idle machine, and one of `83d4697` with the same graph in 36 minutes (run
-record *CI time*); one of `1bdc155` passed in 31 minutes beside a DRC run
-(run record *Release 1.0 run*).
+`runs/signoff.csv`. A clean CI run of `c66547f` passed in 29 minutes on an
+idle machine (record *ECO sign-off with the added tests*), and the CI run of
+`a1ddb3c` at the end of the last session passed in 34 minutes.
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
 | target | specification | frozen build | ECO build | from |
 |---|---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release run: slice sign-off runs |
-| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release run: top sign-off runs |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release run: `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
-| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release run: ECO slice sign-off (`frozen`, goals) |
-| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release run: engine bench, `test=workload` |
-| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release run: slice bench, `test=latency` |
-| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release run: slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release run: floorplan check |
-| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release run: top final layout |
-| channels between slices | at most 10 um | 6.060 um | the same | release run: floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release run: sign-off size, target checks |
-| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release run: top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release run: target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release run: clock checks |
-| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release run: clock checks |
-| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release run: floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release run: sign-off runs |
-| power | | slice 254.87 mW, engine 1,044 mW | slice 254.99 mW, engine 1,044 mW | release run: sign-off runs |
-| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release run: sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release run: sign-off mutants |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release 1.0 run: slice sign-off runs |
+| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release 1.0 run: top sign-off runs |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release 1.0 run: `make flat-timing`, `make flat-timing-eco` |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.0 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
+| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release 1.0 run: ECO slice sign-off (`frozen`, goals) |
+| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release 1.0 run: engine bench, `test=workload` |
+| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release 1.0 run: slice bench, `test=latency` |
+| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release 1.0 run: slice bench |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release 1.0 run: floorplan check |
+| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release 1.0 run: top final layout |
+| channels between slices | at most 10 um | 6.060 um | the same | release 1.0 run: floorplan check |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release 1.0 run: sign-off size, target checks |
+| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release 1.0 run: top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release 1.0 run: target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release 1.0 run: clock checks |
+| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release 1.0 run: clock checks |
+| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release 1.0 run: floorplan check |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release 1.0 run (tops with each slice at 255.28 mW; the release 1.1 run judges them at 254.87 and 254.99 mW) |
+| power | | slice 254.87 mW, engine 1,042.2 mW | slice 254.99 mW, engine 1,042.6 mW | slices: release runs; engine: power check alone with each slice at its own run's power (`--record`, commit `9f59f92`) |
+| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release 1.0 run: sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release 1.0 run: sign-off mutants |
 
 Closed: RTL freeze, both levels routed and streamed to GDS and signed off in
 the frozen build, the ECO stage on the frozen slice with its sign-off, the
-release run of both builds with the project's own checks (flat timing,
+release 1.0 run of both builds with the project's own checks (flat timing,
 targets, floorplan held to the frozen databases, scan flush, four-state,
 equivalence), the hand-off folders built by `make handoff` from a clean
-checkout, the integration notes, and the worst-path records.
+checkout, the ECO top's `frozen` check (3 of 3 items passed in the release
+1.1 run), the engine's abstract and timing views with their check, the
+constraints that stand alone, the integration notes, and the worst-path
+records.
 
 Open:
 
-- the ECO top's `frozen` check (a tool row in `signoff/pending`): the
-  command stops on a start layout equal to the final one, and
-  `make eco-top-unchanged` stands in for it; so the ECO top's release run
-  ended SIGNOFF FAIL on that item alone, and the ECO top is not signed off;
-- in the release run, `make signoff` ended with an error: the ECO top's run
-  failed as above, and the frozen top's equivalence check stopped on two
-  makes writing one stamp file (fixed in `1bdc155`; the check, run again
-  alone in the same checkout, proved);
-- `make signoff` has not run as a whole since the release run, so the
-  stamp fix and the new own checks ran only as separate targets;
-- CI time varies from run to run: 25 minutes for `17f4d49`, 36 minutes
-  for `83d4697` and 31 minutes for `1bdc155` (beside a DRC run), with the
-  same graph, and with the added tests 38 minutes for `b26529b` (beside a
-  DRC run) and 29 minutes for `c66547f` (alone), against the 30-minute aim;
+- release 1.1 is not declared: the tops' whole runs of its release run were
+  under way when this was written (run record *Release 1.1 run*), so the ECO
+  top is not yet signed off, and `make signoff` has not yet been seen to exit
+  0 with the views check among its own checks;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
   1 to 4 (frozen; the ECO slice seeds 1 to 3) and the top's seeds 1 to 3; the
   windows that no draw took are not checked;
 - every timing figure rests on the SRAMs' typical-only views;
+- the engine's timing views cover the `func` mode only; shift at the chip is
+  timed with the written `shift` constraints on the engine's netlist;
+- the slice's timing views are not compared arc by arc with its final timing
+  as the engine's are; the top's sign-off reads them, and flat timing across
+  both levels closes the boundary;
+- CI time varies from run to run: 25 to 38 minutes with the same graph,
+  against the 30-minute aim (run records *CI time*, *Release 1.0 run*, *ECO
+  sign-off with the added tests*, *Release 1.1 run*);
 - the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
   bit 1 of a `next_tag` reset value) are shown to change no output but stay
   survivors in the command's count;
@@ -144,17 +140,26 @@ Open:
 ## Hand-off
 
 `make signoff` and then `make handoff`, from a clean checkout, fill
-`build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB in the release
-run). Each slice folder holds the database, DEF, GDS, final netlist, SPEF at
-the slow and the fast corner, the constraints of both modes, the LEF
-abstract, Liberty at the slow, typical and fast corners, the pin order
-(`lme_slice_pins.txt`: pin, edge, layer, offset, and how one order serves R0
-and MY), the boundary budgets of both modes as SDC, and the report of its
-whole sign-off run. Each top folder holds the database, DEF, GDS, netlist,
-SPEF, the constraints of both modes and its run's report. Every folder has a
-`manifest.csv` with each file's size, sha256, source and notes. The pin order
-and budget files are also committed in `handoff/`, and the sign-off runs hold
-the built ones equal to them. `doc/integration.rst` says how to use them.
+`build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB in the
+release 1.0 run). Each slice folder holds the database, DEF, GDS, final netlist,
+SPEF at the slow and the fast corner, the constraints of both modes as its
+final timing session wrote them (`lme_slice.func.sdc`, `lme_slice.shift.sdc`,
+reference pins resolved, so they stand alone), the LEF abstract, Liberty at
+the slow, typical and fast corners, the pin order (`lme_slice_pins.txt`: pin,
+edge, layer, offset, and how one order serves R0 and MY), the boundary
+budgets of both modes as SDC, and the report and summary of its whole
+sign-off run. Each top folder holds the database, DEF, GDS, netlist, SPEF,
+the written constraints of both modes (`monviso_lme.func.sdc`,
+`monviso_lme.shift.sdc`), the engine's abstract (`monviso_lme.lef`: outline,
+pins as placed, `VDD` and `VSS` on every M8 and M9 strap, obstructions on M1
+to M9), its timing views of the `func` mode (`monviso_lme_slow.lib`,
+`monviso_lme_typical.lib`, `monviso_lme_fast.lib`), and its run's report and
+summary. Every folder has a `manifest.csv` with each file's size, sha256,
+source and notes. The pin order and budget files are also committed in
+`handoff/`, and the sign-off runs hold the built ones equal to them.
+`doc/integration.rst` says how to use them and which constraints a chip flow
+reads, and derives the 3 ps within which `make views-check` holds the
+engine's views to its final timing.
 
 ## Documents
 
@@ -164,7 +169,7 @@ the built ones equal to them. `doc/integration.rst` says how to use them.
 | `doc/interface.rst` | ports, registers, record formats and order, resets, and the outcome where requests meet |
 | `doc/constraints.rst` | clocks, port budgets of both levels and the reasons of every exception |
 | `doc/design_review.rst` | the review findings, what was done, and the test or run that covers each |
-| `doc/integration.rst` | hand-off folders, slice places, pins, clocks, resets, scan, supplies, budgets, the ECO and the SRAM views' limits |
+| `doc/integration.rst` | hand-off folders, the constraints a chip flow reads, the engine's views and their check, slice places, pins, clocks, resets, scan, supplies, budgets, the ECO and the SRAM views' limits |
 | `eco/` | the ECO's RTL and model patch and its test patch, applied to a copy of the sources by `make eco-src` |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions, and which runs each step |
@@ -194,10 +199,12 @@ builds both builds, runs the whole sign-off command on `lme_slice`,
 slice before its top; `SIGNOFF_RUNS=1` runs one at a time and
 `SIGNOFF_FLAGS=--release` gives the release bars), and then the project's
 own checks of both builds (`own-checks`, `own-checks-eco`: flat timing,
-targets, floorplan, scan flush, four-state, equivalence, and the ECO's
-one-bit test on the frozen RTL with its bit-7 fault case). `make handoff`
-fills `build/handoff` after `make signoff`, and `make path-reports` lists the
-worst paths. `build/` may be a link to a cache folder.
+targets, floorplan, scan flush, four-state, equivalence, the engine's views
+against its final timing, and the ECO's one-bit test on the frozen RTL with
+its bit-7 fault case). Each whole run's output is kept as
+`build/signoff/NAME.log`. `make handoff` fills `build/handoff` after `make
+signoff`, and `make path-reports` lists the worst paths. `build/` may be a
+link to a cache folder.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
