@@ -9,6 +9,11 @@ parasitics, constraints, abstract, timing views and sign-off report, and the
 slice also with its pin order and boundary budgets. These notes cover what
 the chip needs to know to place, feed, clock, reset and test the engine.
 
+The release 1.1 run (commit ``f3b4ea1``, run record *Release 1.1 run*)
+rebuilt both builds from a clean checkout, with the same layouts byte for
+byte, and ended SIGNOFF PASS at every level of both builds, the ECO top
+included; its ``make handoff`` filled the folders of this release.
+
 Unless a figure names another run, it comes from the third pass, the build
 of commit ``f553a92`` (flow and constraints of ``08e345b``) recorded in the
 run record *Third pass: top grid and the M4.S.2 markers*. The whole sign-off
@@ -189,8 +194,8 @@ must catch:
   by rounding (two decimals in the views, three in the reports). Over the
   1,545 arcs of each build compared at three corners (515 a corner), the
   largest difference was 1.81 ps (a setup arc at SS, the view the more
-  pessimistic) and the largest on a clock-to-output arc 0.76 ps (flow build
-  of commit ``9f59f92``; the release run's figures are in its record). A
+  pessimistic) and the largest on a clock-to-output arc 0.76 ps (release 1.1
+  run, both builds alike). A
   bound from the tables' second differences is looser, up to 5 ps on the
   clock-to-output tables' coarse load index (1.6, 11.5, 46 and 92 fF), and is
   not what the check uses.
@@ -475,7 +480,7 @@ The static drop limit of 3% a rail is shared between the levels, because
 their drops add: 2.0% at the top and 1.0% in the slice (14 mV and 7 mV of
 0.7 V at the typical corner).
 
-.. list-table:: Static drop, third pass sign-off runs
+.. list-table:: Static drop, release 1.1 run (frozen build)
    :header-rows: 1
 
    * - level
@@ -490,8 +495,8 @@ their drops add: 2.0% at the top and 1.0% in the slice (14 mV and 7 mV of
      - its M6 straps, as ideal supplies
    * - top
      - 2.0%
-     - 1.218%, 8.53 mV
-     - 1.498%, 10.5 mV
+     - 1.216%, 8.51 mV
+     - 1.496%, 10.5 mV
      - bumps: ``VDD`` at (25 + 50i, 25 + 50j) um, ``VSS`` at (50 + 50i,
        50 + 50j) um
 
@@ -501,8 +506,13 @@ south band (``VSS``). Even added at their worst points, the two levels come to
 2.2% on ``VSS`` against the 3%. A chip that feeds the engine other than
 through bumps on that grid must compute the top's drop again. The power
 behind these figures is 254.87 mW a slice (its sign-off, ``test=rate``,
-typical corner) and 1,044 mW for the engine (``test=workload``), with the
-SRAMs at the specification's full-load figures.
+typical corner), which the top takes for each of its four slices, and
+1,042.2 mW for the engine (``test=workload``), with the SRAMs at the
+specification's full-load figures. The ECO build's figures are 0.710% /
+0.726% in the slice and 1.217% / 1.497% at the top, with 254.99 mW a slice
+and 1,042.6 mW for the engine. Until release 1.1 the tops took each slice at
+255.28 mW, the first full pass's figure (drop 1.218% / 1.498%, engine
+1,043.8 mW).
 
 Budgets
 -------

@@ -3,7 +3,8 @@ Release 1.1 run
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of
 ``f3b4ea1`` with an empty build folder, plain make as the README says, from
-23:35 UTC on 2026-12-25. It built the frozen and the ECO build to GDS from
+23:35 UTC on 2026-12-25 to 04:39 UTC on 2026-12-26 (5 h 04 min), and ``make
+handoff`` followed in the same checkout (04:42 to 04:43, exit 0). It built the frozen and the ECO build to GDS from
 committed files, made the whole sign-off run of each level of each build
 with the release bars (two runs side by side, ``-j 4`` each), and ran the
 project's own checks on both builds. A first start at 23:27 from ``9f59f92``
@@ -56,13 +57,13 @@ Whole runs
      - SIGNOFF PASS
      - 32 passed; antenna and levels not applicable
    * - ``monviso_lme``
-     - from 01:40
-     - under way when this was written
-     - every check that had ended had passed
+     - 01:40 to 04:24
+     - SIGNOFF PASS
+     - 30 passed; frozen, antenna, rebuilt and faults not applicable
    * - ``monviso_lme_eco``
-     - from 01:49
-     - under way when this was written
-     - every check that had ended had passed, ``frozen`` among them
+     - 01:49 to 04:39
+     - SIGNOFF PASS
+     - 31 passed; antenna, rebuilt and faults not applicable
 
 Verdict lines, as the runs printed them:
 
@@ -70,6 +71,9 @@ Verdict lines, as the runs printed them:
 
    SIGNOFF PASS lme_slice: 31 passed; not applicable: frozen, antenna, levels
    SIGNOFF PASS lme_slice_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS monviso_lme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS monviso_lme_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   make signoff exit 0
 
 The ECO top's ``frozen`` check, from its run:
 
@@ -77,16 +81,96 @@ The ECO top's ``frozen`` check, from its run:
 
    PASS  frozen       3 of 3 items passed, 122 s
 
-The tops' DRC ran on the same 504 of 2520 windows (seed 1) side by side, at
-about 2.7 windows a minute each, and was most of their time.
+The tops' DRC ran on the same 504 of 2520 windows (seed 1) side by side and
+was most of their time: 9,854 s and 10,155 s, about twice its time in the
+release 1.0 run, at 2 to 3 windows a minute while the runs' other checks
+shared their four jobs and near 5 a minute after. The whole make took 5 h 04
+min; release 1.0's, started with ``-j 8``, took 4 h 14 min.
 
 Figures
 -------
 
-The slices' figures equal release 1.0's (setup func +2.5 / +2.6 ps at SS,
-hold +10.9 ps at FF, drop 0.725% / 0.726%, power 254.87 / 254.99 mW,
-mutants 28 of 30 and 19 of 20, coverage 100%, ECO size 478, 0, 23, 6 and
-1,310). The tops' figures follow when their runs end.
+Worst slack of each level, mode and corner, from the runs' reports (ps; the
+tops time the slices by their views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup func SS / TT / FF
+     - hold func SS / TT / FF
+     - setup shift SS / TT / FF
+     - hold shift SS / TT / FF
+   * - slice
+     - +2.5 / +72.1 / +104.2
+     - +25.8 / +18.0 / +10.9
+     - +2,711.7 / +2,795.0 / +2,837.5
+     - +25.8 / +18.0 / +10.9
+   * - ECO slice
+     - +2.6 / +72.1 / +104.2
+     - +25.8 / +18.0 / +10.9
+     - +2,711.7 / +2,795.1 / +2,837.5
+     - +25.8 / +18.0 / +10.9
+   * - top
+     - +10.7 / +97.1 / +137.0
+     - +25.2 / +15.7 / +5.5
+     - +227.7 / +371.4 / +453.0
+     - +25.2 / +15.7 / +5.5
+   * - ECO top
+     - +10.7 / +97.1 / +137.0
+     - +25.2 / +15.7 / +5.5
+     - +227.7 / +371.4 / +453.0
+     - +25.2 / +15.7 / +5.5
+
+Other figures of the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lme_slice``
+     - ``lme_slice_eco``
+     - ``monviso_lme``
+     - ``monviso_lme_eco``
+   * - static drop VDD / VSS
+     - 0.709% / 0.725%
+     - 0.710% / 0.726%
+     - 1.216% / 1.496%
+     - 1.217% / 1.497%
+   * - power
+     - 254.87 mW
+     - 254.99 mW
+     - 1,042.16 mW
+     - 1,042.64 mW
+   * - DRC markers judged
+     - 0
+     - 0
+     - 0
+     - 0
+   * - mutants, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+     - 99.85% / 99.41%
+     - 99.85% / 99.41%
+   * - frozen (ECO size: cells added, removed, resized, moved; nets routed again)
+     - not applicable
+     - 478, 0, 23, 6; 1,310
+     - not applicable
+     - ports, netlist, clock tree: 0 changes each
+   * - record check (main figures within 2% of the recorded ones)
+     - 17 of 17
+     - 17 of 17
+     - 16 of 16
+     - 16 of 16
+
+Every figure equals release 1.0's but the tops' power and drop, which now
+take each slice at its own run's power (1,043.8 mW and 1.218% / 1.498% in
+release 1.0, with 255.28 mW a slice).
 
 The engine's views
 ------------------
@@ -121,7 +205,9 @@ passed on both builds. Their output on the frozen build:
    typical  match setup                 1 arcs, largest difference   +0.70 ps (m_axis_tready)
    PASS views: the abstract's and every timing view's pins equal the DEF's, and every interface arc lies within 3 ps of final timing
 
-The ECO build's check runs after the ECO top's whole run. The check failed, as it must, on each
+The ECO build's lines are the same, word for word but for the folder names:
+its views differ from the frozen ones only where a path passes through the
+ECO slices' views, by less than a tenth of a picosecond. The check failed, as it must, on each
 of the three damaged copies that it builds (the lines that it grepped for):
 
 .. code-block:: text
@@ -138,10 +224,24 @@ found (``tools/README.rst``, Notes).
 Own checks
 ----------
 
-The own checks that had ended when this was written passed: flat timing of
-both builds (func +3.5 / +3.3 ps setup at SS, +9.2 ps hold at FF; shift
-+217.8 ps), the slice's clock checks, ``make eco-top-unchanged`` and ``make
-views-check``.
+Every own check of both builds passed, and ``make signoff`` exited 0: flat
+timing (frozen func +3.5 ps setup at SS and +9.2 ps hold at FF, shift
++217.8 ps; ECO func +3.3 ps and +9.2 ps, shift +217.8 ps), the clock, target
+and floorplan checks, scan flush, four-state runs, equivalence of both levels,
+``make eco-top-unchanged``, the views checks of both builds, and the one-bit
+test of the frozen compare with its bit-7 fault case.
+
+Hand-off
+--------
+
+``make handoff`` filled the four folders in 67 s (2.3 GB): 17 files in each
+slice folder and 13 in each top folder, each with a manifest. The tops' now
+hold the engine's abstract and three timing views and the written
+constraints of both modes, the slices' the written constraints, and every
+folder the summary of its whole run (``signoff_summary.txt``). The ECO top's
+folder takes its database, DEF, GDS, netlist and parasitics from its own
+build (copies of the frozen top's) and its constraints and views from its own
+sessions.
 
 Not checked
 -----------
@@ -156,4 +256,4 @@ Not checked
   compared with final timing at the setup and clock-to-output arcs of the
   ingress, match and APB pins; hold arcs, reset and scan pins' arcs, and the
   clock tree paths were not compared.
-- CI was not run on this commit during the session.
+- CI of the release commit ran after the release run (see below).

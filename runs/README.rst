@@ -302,6 +302,24 @@ figure is an estimate.
      - 0
      - 0
      - 33,935
+   * - `release 1.1 <2026-12-26-release-1.1.rst>`_, func, sign-off slack
+     - top
+     - GDS, release run (PASS)
+     - +10.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 222,925
+   * - `release 1.1 <2026-12-26-release-1.1.rst>`_, func, sign-off slack
+     - ECO top
+     - GDS, release run (PASS)
+     - +10.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 222,925
 
 Area is the design area that the flow reports (cells and macros), in um2.
 

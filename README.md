@@ -25,27 +25,24 @@ as an ECO on the frozen slice's final database (`flow/eco/nocase.tcl`), with
 its RTL and test changes as patches in `eco/` that make applies to a copy of
 the sources.
 
-**Release 1.1** is not yet declared. Its release run (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `f3b4ea1` with an
-empty build folder, then `make handoff`; run record *Release 1.1 run*)
-started at 23:35 UTC on 2026-12-25. Both slices' whole runs ended SIGNOFF
-PASS (`lme_slice` 31 passed, `lme_slice_eco` 32 passed) with release 1.0's
-figures, and the ECO top's `frozen` check passed 3 of 3 items; the tops' whole
-runs were still in their DRC windows when this was written, and the release
-is declared only once every whole run has ended SIGNOFF PASS and `make
-signoff` has exited 0. Until then the figures below are release 1.0's
-(commit `1328ad3`), but for power and drop, which the rows name.
+**Release 1.1** is commit `f3b4ea1`. The release run (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty
+build folder, then `make handoff`; run record *Release 1.1 run*) built both
+builds to GDS from committed files, made the whole sign-off run of each level
+of each build with the release bars, ran the project's own checks of both
+builds, and filled the hand-off folders. Every figure below comes from that
+run unless its row names another. Later commits change only documents and
+run records.
 
-- Frozen build: **signed off** at the release bars in release 1.0
-  (`lme_slice` and `monviso_lme` SIGNOFF PASS); its slice again in the
-  release 1.1 run.
-- ECO build: the slice is **signed off** at the release bars (release 1.0,
-  and again in the release 1.1 run). The ECO top is **open** until its
-  release 1.1 run ends: in release 1.0 it failed only `frozen`, a fault of
-  its configuration (below).
+- Frozen build: **signed off** at the release bars. `lme_slice` and then
+  `monviso_lme` ended SIGNOFF PASS in the release run.
+- ECO build: **signed off** at the release bars. `lme_slice_eco` and then
+  `monviso_lme_eco` ended SIGNOFF PASS in the release run.
+- `make signoff` ended with exit 0: every own check of both builds passed,
+  the check of the engine's views among them.
 
 Release 1.1 follows release 1.0 (commit `1328ad3`, run record *Release 1.0
-run*), whose figures it repeats but for power and drop. Release 1.0 signed
+run*), whose figures it repeats but for the tops' power. Release 1.0 signed
 off the frozen build and the ECO slice; its ECO top ended SIGNOFF FAIL on the
 `frozen` item alone, which it listed as a `tool:` row in `signoff/pending`.
 That row did not hold: the fault was the ECO top's configuration, which asked
@@ -71,44 +68,38 @@ estimate.
 
 | target | specification | frozen build | ECO build | from |
 |---|---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release 1.0 run: slice sign-off runs |
-| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release 1.0 run: top sign-off runs |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release 1.0 run: `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.0 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
-| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release 1.0 run: ECO slice sign-off (`frozen`, goals) |
-| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release 1.0 run: engine bench, `test=workload` |
-| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release 1.0 run: slice bench, `test=latency` |
-| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release 1.0 run: slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release 1.0 run: floorplan check |
-| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release 1.0 run: top final layout |
-| channels between slices | at most 10 um | 6.060 um | the same | release 1.0 run: floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release 1.0 run: sign-off size, target checks |
-| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release 1.0 run: top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release 1.0 run: target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release 1.0 run: clock checks |
-| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release 1.0 run: clock checks |
-| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release 1.0 run: floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release 1.0 run (tops with each slice at 255.28 mW; the release 1.1 run judges them at 254.87 and 254.99 mW) |
-| power | | slice 254.87 mW, engine 1,042.2 mW | slice 254.99 mW, engine 1,042.6 mW | slices: release runs; engine: power check alone with each slice at its own run's power (`--record`, commit `9f59f92`) |
-| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release 1.0 run: sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release 1.0 run: sign-off mutants |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release 1.1 run: slice sign-off runs |
+| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release 1.1 run: top sign-off runs |
+| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release 1.1 run: `make flat-timing`, `make flat-timing-eco` |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.1 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
+| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release 1.1 run: ECO slice sign-off (`frozen`, goals) |
+| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release 1.1 run: engine bench, `test=workload` |
+| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release 1.1 run: slice bench, `test=latency` |
+| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release 1.1 run: slice bench |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release 1.1 run: floorplan check |
+| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release 1.1 run: top final layout |
+| channels between slices | at most 10 um | 6.060 um | the same | release 1.1 run: floorplan check |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release 1.1 run: sign-off size, target checks |
+| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release 1.1 run: top synthesis |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release 1.1 run: target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release 1.1 run: clock checks |
+| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release 1.1 run: clock checks |
+| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release 1.1 run: floorplan check |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release 1.1 run: sign-off runs |
+| power | | slice 254.87 mW, engine 1,042.2 mW | slice 254.99 mW, engine 1,042.6 mW | release 1.1 run: sign-off runs (each top with every slice at its own run's power) |
+| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release 1.1 run: sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release 1.1 run: sign-off mutants |
 
 Closed: RTL freeze, both levels routed and streamed to GDS and signed off in
-the frozen build, the ECO stage on the frozen slice with its sign-off, the
-release 1.0 run of both builds with the project's own checks (flat timing,
-targets, floorplan held to the frozen databases, scan flush, four-state,
-equivalence), the hand-off folders built by `make handoff` from a clean
-checkout, the ECO top's `frozen` check (3 of 3 items passed in the release
-1.1 run), the engine's abstract and timing views with their check, the
-constraints that stand alone, the integration notes, and the worst-path
-records.
+both builds, the ECO stage on the frozen slice, the release runs of both
+builds with the project's own checks (flat timing, targets, floorplan held to
+the frozen databases, scan flush, four-state, equivalence, the engine's
+views), the hand-off folders built by `make handoff` from a clean checkout,
+the engine's abstract and timing views, constraints that stand alone, the
+integration notes, and the worst-path records.
 
 Open:
 
-- release 1.1 is not declared: the tops' whole runs of its release run were
-  under way when this was written (run record *Release 1.1 run*), so the ECO
-  top is not yet signed off, and `make signoff` has not yet been seen to exit
-  0 with the views check among its own checks;
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
   1 to 4 (frozen; the ECO slice seeds 1 to 3) and the top's seeds 1 to 3; the
@@ -141,7 +132,7 @@ Open:
 
 `make signoff` and then `make handoff`, from a clean checkout, fill
 `build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB in the
-release 1.0 run). Each slice folder holds the database, DEF, GDS, final netlist,
+release 1.1 run). Each slice folder holds the database, DEF, GDS, final netlist,
 SPEF at the slow and the fast corner, the constraints of both modes as its
 final timing session wrote them (`lme_slice.func.sdc`, `lme_slice.shift.sdc`,
 reference pins resolved, so they stand alone), the LEF abstract, Liberty at
