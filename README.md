@@ -107,9 +107,17 @@ Open:
 - every timing figure rests on the SRAMs' typical-only views;
 - the engine's timing views cover the `func` mode only; shift at the chip is
   timed with the written `shift` constraints on the engine's netlist;
+- the view check compares the engine's setup and clock-to-output arcs of the
+  ingress, match and APB pins; its hold arcs, the reset and scan pins' arcs
+  and the clock tree paths were not compared, and its 3 ps tolerance rests on
+  the largest difference seen (1.81 ps), since a bound from the tables'
+  second differences is looser (up to 5 ps; *Integration notes*, Views of
+  the engine);
 - the slice's timing views are not compared arc by arc with its final timing
   as the engine's are; the top's sign-off reads them, and flat timing across
   both levels closes the boundary;
+- the release run took 5 h 04 min, its two top runs' DRC twice as long side by
+  side as release 1.0's;
 - CI time varies from run to run: 25 to 38 minutes with the same graph,
   against the 30-minute aim (run records *CI time*, *Release 1.0 run*, *ECO
   sign-off with the added tests*, *Release 1.1 run*);
