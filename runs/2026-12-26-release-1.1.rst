@@ -256,4 +256,16 @@ Not checked
   compared with final timing at the setup and clock-to-output arcs of the
   ingress, match and APB pins; hold arcs, reset and scan pins' arcs, and the
   clock tree paths were not compared.
-- CI of the release commit ran after the release run (see below).
+- CI ran once after the release run, on ``e9ed03b`` (the release commit's
+  code with documents added), not on the release commit itself.
+
+After the release run
+---------------------
+
+A clean CI run of ``e9ed03b`` with an empty home folder (``.ci/run``), with
+nothing else running but document edits, passed ("ci: 1 passed, 0 failed")
+in 33 min 60 s, from 04:42 to 05:16, over the 30-minute aim. Its longest
+branch was the ECO top's bench, coverage and mutant run (1,626 s), which
+this release did not change; the release's own additions to the CI graph
+are the interface paths and the written constraints in the final timing
+sessions, some seconds.

@@ -60,9 +60,9 @@ the first full pass's 255.28 mW.
 The ECO's compare-path figures come from `make path-reports` on the same ECO
 layout (record *Worst paths of the frozen build*, and the ECO record for
 after the ECO). Both levels' and both builds' recorded figures are in
-`runs/signoff.csv`. A clean CI run of `c66547f` passed in 29 minutes on an
-idle machine (record *ECO sign-off with the added tests*), and the CI run of
-`a1ddb3c` at the end of the last session passed in 34 minutes.
+`runs/signoff.csv`. A clean CI run of `e9ed03b` (the release's code)
+passed in 34 minutes on an idle machine (record *Release 1.1 run*), over the
+30-minute aim; one of `c66547f` had passed in 29 minutes.
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
@@ -118,9 +118,11 @@ Open:
   both levels closes the boundary;
 - the release run took 5 h 04 min, its two top runs' DRC twice as long side by
   side as release 1.0's;
-- CI time varies from run to run: 25 to 38 minutes with the same graph,
-  against the 30-minute aim (run records *CI time*, *Release 1.0 run*, *ECO
-  sign-off with the added tests*, *Release 1.1 run*);
+- CI time: 34 minutes for `e9ed03b` on an idle machine, over the 30-minute
+  aim; runs have taken 25 to 38 minutes with the same graph (run records *CI
+  time*, *Release 1.0 run*, *ECO sign-off with the added tests*, *Release
+  1.1 run*), and the longest branch is the ECO top's bench, coverage and
+  mutant run (1,626 s);
 - the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
   bit 1 of a `next_tag` reset value) are shown to change no output but stay
   survivors in the command's count;
