@@ -264,7 +264,7 @@ After the release run
 
 A clean CI run of ``e9ed03b`` with an empty home folder (``.ci/run``), with
 nothing else running but document edits, passed ("ci: 1 passed, 0 failed")
-in 33 min 60 s, from 04:42 to 05:16, over the 30-minute aim. Its longest
+in 34.0 minutes (2,040 s), from 04:42 to 05:16, over the 30-minute aim. Its longest
 branch was the ECO top's bench, coverage and mutant run (1,626 s), which
 this release did not change; the release's own additions to the CI graph
 are the interface paths and the written constraints in the final timing
