@@ -66,12 +66,12 @@ passed in 34 minutes on an idle machine (record *Release 1.1 run*), over the
 Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
-| target | specification | frozen build | ECO build | from |
+| target | specification | frozen build | ECO build | from (release 1.1 run: commit `f3b4ea1`, record *Release 1.1 run*) |
 |---|---|---|---|---|
 | core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release 1.1 run: slice sign-off runs |
 | core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release 1.1 run: top sign-off runs |
 | flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release 1.1 run: `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.1 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release run rebuilt byte for byte (record *ECO: case-insensitive compare*) |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.1 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release 1.0 and 1.1 runs rebuilt byte for byte (record *ECO: case-insensitive compare*) |
 | ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release 1.1 run: ECO slice sign-off (`frozen`, goals) |
 | ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release 1.1 run: engine bench, `test=workload` |
 | match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release 1.1 run: slice bench, `test=latency` |
