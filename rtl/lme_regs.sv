@@ -2,7 +2,7 @@
 // cycle from outputs registered in the setup cycle. A write to LOAD_DATA_HI and
 // a read of a counter start a toggle handshake with the core side and hold
 // apb_pready low until it is acknowledged, or end with an error while the core
-// domain is in reset.
+// domain is in reset. So does a write to ENABLE, which that reset holds at 0.
 module lme_regs (
   input  logic                         clk,
   input  logic                         rst,
@@ -83,6 +83,12 @@ module lme_regs (
   assign is_count = !apb_pwrite && word[9:4] == 6'h04;
   assign waits = is_load || is_count;
 
+  // A write to ENABLE while the core domain is in reset ends with an error,
+  // because ENABLE is held at 0 then.
+  logic enable_write;
+
+  assign enable_write = apb_pwrite && word == 10'h002;
+
   // An idle bit reads 0 until the core side has echoed the enable written last.
   logic [SLICES-1:0] idle_view;
   logic [7:0]        error;
@@ -119,7 +125,7 @@ module lme_regs (
   logic   snapshot_clear;
 
   assign complete = apb_psel && apb_penable && apb_pready;
-  assign write_done = complete && apb_pwrite && state == IDLE && !is_load;
+  assign write_done = complete && apb_pwrite && state == IDLE && !is_load && !apb_pslverr;
   assign load_clear = load_acknowledge_seen == load_request;
   assign snapshot_clear = snapshot_acknowledge_seen == snapshot_request;
 
@@ -142,6 +148,7 @@ module lme_regs (
             apb_pslverr <= 1'b0;
             if (!waits) begin
               apb_pready <= 1'b1;
+              apb_pslverr <= core_rst_seen && enable_write;
             end else if (core_rst_seen) begin
               apb_prdata <= 32'd0;
               apb_pready <= 1'b1;
@@ -219,7 +226,7 @@ module lme_regs (
   always_ff @(posedge clk)
     if (rst || core_rst_seen)
       enable <= '0;
-    else if (write_done && word == 10'h002)
+    else if (write_done && enable_write)
       enable <= (enable & ~strobe[SLICES-1:0]) | (apb_pwdata[SLICES-1:0] & strobe[SLICES-1:0]);
 
   // Error flags. An event in the cycle of a clearing write leaves its bit set.
