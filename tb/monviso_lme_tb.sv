@@ -1252,6 +1252,17 @@ module monviso_lme_tb;
     place_all(driver.place(needle));
   endtask
 
+  // ENABLE is held at 0 while STATUS[8] reads 1, so a write to it then must end with an error
+  task automatic refused_enable_write(string when);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(1, REG_ENABLE, 32'h0000_000f, 4'hf, rdata, error, waits);
+    if (apb_aborted || !error)
+      fail($sformatf("an ENABLE write %s ended without pslverr", when));
+    expect_register(REG_ENABLE, 32'h0, $sformatf("ENABLE after a write %s", when));
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] rdata;
@@ -1285,6 +1296,7 @@ module monviso_lme_tb;
     apb_access(0, REG_COUNT, '0, 4'h0, rdata, error, waits);
     if (!error)
       fail("a counter read during a core reset ended without pslverr");
+    refused_enable_write("during a core reset");
 
     note("a load in the first apb_clk cycle after the reset ends, then a counter read");
     write_register(REG_LOAD_ADDR, 32'h0005_0800);
@@ -1322,8 +1334,27 @@ module monviso_lme_tb;
     clear_error_register();
     check_counters("after a core reset");
 
+    note("an ENABLE write in the first apb_clk cycle after a core reset ends");
+    core_reset_begin();
+    repeat (4)
+      read_register(REG_STATUS, value);
+    if (!value[8])
+      fail($sformatf("STATUS %h before the end of a core reset, expected bit 8 set", value));
+    @(posedge apb_clk);
+    core_reset_end();
+    refused_enable_write("in the first apb_clk cycle after a core reset");
+    repeat (MVALID_RESET_EDGES) @(posedge core_clk);
+    core_in_reset = 0;
+    after_core_reset();
+
+    // A refused write that acts late raises s_axis_tready, which the port monitor forbids here
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+
     note("the tables were cleared: the old needles no longer match");
     set_enables(4'hf);
+    expect_register(REG_ENABLE, 32'h0000_000f, "ENABLE written once STATUS[8] reads 0");
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready low with every slice enabled and no beat offered");
     busy_traffic(60);
     drain(5000);
     set_enables(4'h0);
