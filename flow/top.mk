@@ -76,11 +76,20 @@ $(TOP)/route.inputs: $(TOP)/cts.odb $(TOP_ROUTE_FILES) FORCE
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call run,route,$(TOP_PNR) flow/top/route.tcl)
 
+# Setup repair on the extracted wires of the routed top
+TOP_ECO_FILES := flow/top/eco.tcl flow/top/timing_report.tcl $(TOP_VIEW_FILES) $(TOP_SDC)
+
+$(TOP)/eco.inputs: $(TOP)/route.odb $(TOP_ECO_FILES) FORCE
+	$(call stamp,$(TOP)/route.odb $(TOP_ECO_FILES),$(TOOL_VERSIONS))
+
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call run,eco,$(TOP_PNR) flow/top/eco.tcl)
+
 # Final database, DEF, netlist and parasitics
 TOP_FINAL_FILES := flow/top/final.tcl $(TOP_VIEW_FILES)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_FINAL_FILES) FORCE
-	$(call stamp,$(TOP)/route.odb $(TOP_FINAL_FILES),$(TOOL_VERSIONS))
+$(TOP)/final.inputs: $(TOP)/eco.odb $(TOP_FINAL_FILES) FORCE
+	$(call stamp,$(TOP)/eco.odb $(TOP_FINAL_FILES),$(TOOL_VERSIONS))
 
 $(TOP)/final.def: $(TOP)/final.inputs
 	$(call run,final,$(TOP_PNR) flow/top/final.tcl)
@@ -144,12 +153,13 @@ $(TOP)/pictures/place.inputs: $(TOP)/place.odb flow/picture.tcl flow/common.tcl 
 $(TOP)/pictures/place.png: $(TOP)/pictures/place.inputs
 	$(call run,picture,PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(SLICE_LEF) PICTURE_PNG=$@ $(PICTURE))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top abstract-top gds-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top abstract-top gds-top picture-top
 synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds $(TOP)/pictures/final.png $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode)_summary.rpt)
 abstract-top: $(TOP)/abstract/monviso_lme.lef
 gds-top: $(TOP)/final.gds

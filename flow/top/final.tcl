@@ -9,7 +9,7 @@ set_thread_count $::env(PNR_THREADS)
 
 set corners {slow fast}
 source flow/top/views.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Layout checks
 detailed_route -check_only -output_drc $reports/final_drc.rpt
