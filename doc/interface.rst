@@ -255,12 +255,12 @@ bits 31 to 0 and descriptor 1 in bits 63 to 32.
      - needle id
 
 A hit of bucket b at index H yields a candidate for each valid descriptor of
-entry H whose bucket is b. A descriptor with another bucket is skipped without
-error. A descriptor that names a bank at or above NUM_BANKS, or whose needle runs
-past word 255 of the needle memory (start word + ceil(length/8) - 1 > 255), is
-dropped and sets the slice's descriptor error flag. A candidate whose needle
-would start before the stream's first byte cannot occur, because the prefix lies
-inside the stream.
+entry H whose bucket is b. A descriptor that is invalid or of another bucket is
+skipped without error, whatever its other fields. A descriptor that names a
+bank at or above NUM_BANKS, or whose needle runs past word 255 of the needle
+memory (start word + ceil(length/8) - 1 > 255), is dropped and sets the slice's
+descriptor error flag. A candidate whose needle would start before the
+stream's first byte cannot occur, because the prefix lies inside the stream.
 
 Needle memory
 ~~~~~~~~~~~~~
@@ -312,14 +312,17 @@ Slices and enables
 
 Each slice has an enable bit. After any core reset all enables are 0. While
 every enable is 0, ``s_axis_tready`` stays low. While at least one is set, beats
-are accepted, and the shards of disabled slices are dropped.
+are accepted, and the shards of disabled slices are dropped. A new ENABLE value
+applies to beats taken at ``s_axis`` from 5 to 7 ``core_clk`` cycles after the
+``apb_clk`` edge that completes the write (from the sixth ``core_clk`` edge
+after it, or the seventh when the synchronizer resolves late).
 
 When a slice is disabled while its stream is open (bytes taken, no end yet), the
 engine closes that stream at once with an end record whose length counts the
-bytes taken. Later shards of that stream are dropped. When the slice is enabled
-again, its shard is dropped up to and including the next shard with the end bit,
-so the slice resumes at the start of a stream. A shard that arrives enabled
-while no stream is open is taken.
+bytes taken. Later shards of that stream are dropped. A slice takes a shard only
+if the shard's stream began while the slice was enabled and has not been cut by
+a disable since. Other shards are dropped up to and including their stream's
+end, so a re-enabled slice resumes at the start of a stream.
 
 Tables are written only while the slice is disabled, idle and ready. A load
 that reaches a slice that is enabled, busy or still clearing is dropped and sets
@@ -378,23 +381,26 @@ Reserved bits read 0.
      - RO
      - counter c of slice k (k = 0 to 3)
 
-The counters of each slice are c = 0 beats taken with bytes, c = 1 lookups, c =
-2 candidates, and c = 3 match records sent. They are 32 bits, count from 0 after
-a core reset, and wrap.
+The counters of each slice are c = 0 beats taken with bytes, c = 1 lookups,
+c = 2 candidates (descriptors dropped for an error are not counted), and c = 3
+match records sent. They are 32 bits, count from 0 after a core reset, and
+wrap.
 
 STATUS reflects the core domain through synchronizers, a few ``apb_clk`` cycles
-late. After a write to ENABLE, the idle bits read 0 until the core domain has
-taken the new enables and its slices have settled (31 core cycles), so that a
-read straight after a disable never shows the idle state from before it. ERROR bits are set by events in the core domain and stay set until
-written with 1. An error event and a clearing write in the same cycle leave the
-bit set.
+late. After a write to ENABLE, the idle bits of the slices whose enable it
+changes read 0 until the core domain has taken the new enables and its slices
+have settled (31 core cycles), so that a read straight after a disable never
+shows the idle state from before it. ERROR bits are set by events in the core
+domain and stay set until written with 1. An error event and a clearing write
+in the same cycle leave the bit set.
 
 A write to LOAD_DATA_HI sends the 64-bit word in LOAD_DATA_HI and LOAD_DATA_LO
 to the table address in LOAD_ADDR of every slice in the mask. The write ends
 (``apb_pready`` high) once the core domain has taken the word. A read of a
 counter ends once the core domain has returned a snapshot of it. Both end with
 ``apb_pslverr`` high and no effect while the core domain is in reset. Every
-other access ends in its first cycle with no error.
+other access ends in its first cycle with no error, except one that is held at
+the end of an APB reset (see Resets).
 
 Table address map
 ~~~~~~~~~~~~~~~~~
@@ -421,7 +427,8 @@ Addresses are 64-bit words of LOAD_ADDR[15:0], the same in every slice.
      - P(b) - 1 in bits 3b+2 to 3b
    * - other
      - none
-     - the word is ignored
+     - the word is ignored (a slice that is enabled, busy or clearing still
+       sets its load error)
 
 A mask entry is written when its odd half arrives, together with the even half
 that was last loaded into that slice. So load each entry as its even half then
@@ -448,8 +455,9 @@ the synchronizers of both domains (three ``apb_clk`` periods and a margin).
        ``apb_pslverr``; STATUS[8] is 1 while the core is in reset
    * - ``apb_rst_n`` alone
      - the core-side ends of the crossings are cleared; a load or snapshot in
-       flight is dropped; tables, streams and records are kept; with ENABLE at
-       0 the ingress stops taking beats
+       flight is dropped; tables and records are kept. ENABLE is 0, so each
+       open stream is closed as by a disable (see Slices and enables) and the
+       ingress stops taking beats
      - all registers cleared; ``apb_pready`` stays low
    * - both
      - as for ``core_rst_n``
@@ -464,10 +472,15 @@ low until software sets an enable. A write to ENABLE while the core domain is
 in reset is lost, because ENABLE is held at 0 then.
 
 During an APB reset ``apb_pready`` is low from the fourth ``apb_clk`` edge
-after ``apb_rst_n`` falls, and no transfer completes. The first transfer after
-a reset ends is served as usual. The APB side learns that a core reset has
-ended about three ``apb_clk`` cycles after the pin rises (STATUS[8] falls
-then), and loads and counter reads before that end with ``apb_pslverr``.
+after ``apb_rst_n`` falls, and no transfer completes. The APB side leaves reset
+at the fourth ``apb_clk`` edge after ``apb_rst_n`` rises. A transfer that
+begins before then is held with ``apb_pready`` low until then and is then
+served as usual.
+
+STATUS[8] falls at the second or third ``apb_clk`` edge after ``core_rst_n``
+rises. A load or counter read that begins while STATUS[8] reads 1 ends with
+``apb_pslverr``. A later load reaches the slices, which drop it with a load
+error until they report ready.
 
 Requests that meet
 ------------------
@@ -505,8 +518,11 @@ Rates and latency
 Each slice takes one shard a cycle. It sustains two candidate lookups a cycle
 while pending hits use both halves of the candidate table, and one a cycle when
 every pending hit needs the same half. It verifies NUM_BANKS/3 candidates a
-cycle, at most two, for needles up to 16 bytes spread over the banks. It sends
-one record a cycle, and ``m_axis`` carries two.
+cycle, at most two, for needles up to 16 bytes whose candidates go to the banks
+in turn. In random bank order the rate is lower, because candidates that crowd
+onto one bank wait for it, and allocation stops while the slice's queue, which
+retires in stream order, or any bank's dispatch FIFO is full. It sends one
+record a cycle, and ``m_axis`` carries two.
 
 A match record of a needle of 8 bytes or less leaves its slice (``match_valid``)
 at most 15 cycles after the slice takes the shard that holds the needle's last
