@@ -283,8 +283,11 @@ Rates as built
 Each candidate macro looks up the oldest pair that needs it, from a request
 queue of its own, and a reorder buffer of 32 slots puts the results back in
 stream order. The slice bench gives 2.00 candidates a cycle on indices that
-alternate between the macros (``test=rate_alternating``) and 1.92 on random
-indices (``test=rate``, 1.90 to 1.93 over eight seeds).
+alternate between the macros, with 16-byte candidates that go to the banks in
+turn (``test=rate_alternating``), and 1.92 on random indices (``test=rate``,
+1.90 to 1.93 over eight seeds). In ``test=rate`` the stream draws its trigger
+bytes at random from eight, each the one-byte prefix of a needle of 4 to 16
+bytes in a bank of its own, so the candidates go to the banks in random order.
 
 The random rate must lie under 2. The scanner offers two pairs a cycle and
 bit 0 of each index picks the macro, so a macro receives A pairs in a cycle
