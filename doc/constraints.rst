@@ -317,41 +317,17 @@ scheme.
 What was checked
 ----------------
 
-The early sign-off run (constraints, exceptions and port limits in every mode
-and corner, with ideal clocks) passed on the placed slice and on a trial
-synthesis of the top with the slices as black boxes. The top has not yet been
-checked on a placed layout, and the budgets have not yet been checked against
-extracted flat timing.
+Each level's whole sign-off run times these constraints on its routed layout
+with extracted parasitics, in both modes at the slow, typical and fast corners.
+The slice's run holds its ports to the budgets above, and the top's run times
+the slices by their timing views. Flat timing of the top with its four slices,
+each level with its own extracted parasitics, then times every boundary path
+from end to end, in both modes at the slow and the fast corner. That is what
+shows that the two shares of a budget fit one period together.
 
-On the placed slice, with wires estimated from placement and ideal clocks, the
-port paths kept this much of their budget at the slow corner. The stream
-inputs are the tightest because ``in_valid``, ``in_last`` and ``in_data`` pass
-through the skid buffer's select before their registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - worst setup slack
-   * - ``in_valid``, ``in_data``, ``in_keep``, ``in_last``
-     - 51
-   * - ``load_*``
-     - 168
-   * - ``match_credit``
-     - 124
-   * - ``core_rst_n``
-     - 168
-   * - ``scan_in``
-     - 119
-   * - ``in_ready``
-     - 192
-   * - ``match_valid``, ``match_data``
-     - 95
-   * - ``stat_*``
-     - 123
-   * - ``scan_out``
-     - 47
-
-Hold from ``scan_in`` was 9 ps short before hold repair, which the flow does
-after the clock tree. The figures in the budget tables are estimates from
-lumped loads, and the SRAMs' figures rest on typical views only.
+The run record *Release 1.1 run* holds the figures of the release: the sign-off
+verdict of every level of both builds, the worst setup and hold slack of each
+level, mode and corner, and the flat timing slacks of each build in both modes.
+Every level passed, and flat timing closed in both modes. The element delays
+and needs in the budget tables above are estimates from lumped loads, and every
+timing figure rests on the SRAMs' typical views with the 10% derate.
