@@ -399,8 +399,9 @@ to the table address in LOAD_ADDR of every slice in the mask. The write ends
 (``apb_pready`` high) once the core domain has taken the word. A read of a
 counter ends once the core domain has returned a snapshot of it. Both end with
 ``apb_pslverr`` high and no effect while the core domain is in reset. Every
-other access ends in its first cycle with no error, except one that is held at
-the end of an APB reset (see Resets).
+other access ends in its first cycle with no error. Resets gives the two
+exceptions: a write to ENABLE during a core reset, and a transfer held at the
+end of an APB reset.
 
 Table address map
 ~~~~~~~~~~~~~~~~~
@@ -468,8 +469,8 @@ During a core reset and the table clear after it, ``s_axis_tready`` and
 pin through the synchronizer and the reset pipeline: ``s_axis_tready`` is low
 from the fourth ``core_clk`` edge after ``core_rst_n`` falls, and
 ``m_axis_tvalid`` from the eighth. After the clear, ``s_axis_tready`` stays
-low until software sets an enable. A write to ENABLE while the core domain is
-in reset is lost, because ENABLE is held at 0 then.
+low until software sets an enable. A write to ENABLE while STATUS[8] is 1 ends
+with ``apb_pslverr`` and has no effect, because ENABLE is held at 0 then.
 
 During an APB reset ``apb_pready`` is low from the fourth ``apb_clk`` edge
 after ``apb_rst_n`` falls, and no transfer completes. The APB side leaves reset
@@ -500,7 +501,8 @@ Requests that meet
    * - two records on one ``m_axis`` beat
      - bits 63 to 0 first; between slices the order is free
    * - an APB access while the core domain is in reset
-     - loads and counter reads end with an error; other registers as usual
+     - loads, counter reads and ENABLE writes end with an error; other
+       registers as usual
    * - a read and a write of one history word
      - cannot happen: the ingress stalls before it would overwrite a word that
        is still needed
