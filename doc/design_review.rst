@@ -164,8 +164,9 @@ Second set of cases
    * - C6
      - After a core reset alone the slices search with empty tables.
      - serious
-     - Fixed: every core reset clears the enables, and ``s_axis_tready`` stays
-       low until software sets one again.
+     - Fixed: every core reset clears the enables, a write to ENABLE while
+       STATUS[8] is 1 ends with an error, and ``s_axis_tready`` stays low
+       until software sets one again.
      - top: ``test=resets``
 
 Changes after the review
