@@ -1,8 +1,8 @@
 # Top ECO on the routed database: setup repair on extracted wires
 #
-# The route stage repairs setup on the global route's wires, and the
-# extracted wires of the finished route can read more than its margin
-# slower. One round of repair on the extracted wires sizes the cells of the
+# The route stage repairs setup on the global route's wires, and where it
+# falls short of its margin the extracted wires of the finished route can
+# miss. One round of repair on the extracted wires sizes the cells of the
 # paths that keep less than the margin, and the router then mends only the
 # nets of the changed cells.
 
