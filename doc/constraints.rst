@@ -325,9 +325,10 @@ each level with its own extracted parasitics, then times every boundary path
 from end to end, in both modes at the slow and the fast corner. That is what
 shows that the two shares of a budget fit one period together.
 
-The run record *Release 1.1 run* holds the figures of the release: the sign-off
-verdict of every level of both builds, the worst setup and hold slack of each
-level, mode and corner, and the flat timing slacks of each build in both modes.
-Every level passed, and flat timing closed in both modes. The element delays
+The run record *ENABLE writes during a core reset, and the top laid out again*
+holds the current figures: the sign-off verdict of every level of both builds,
+the worst setup and hold slack of each level, mode and corner, and the flat
+timing slacks of each build in both modes. Every level passed, and flat timing
+closed in both modes. The element delays
 and needs in the budget tables above are estimates from lumped loads, and every
 timing figure rests on the SRAMs' typical views with the 10% derate.

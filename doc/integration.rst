@@ -193,9 +193,10 @@ must catch:
   and the clock pin through the specification's ``BUFx4_ASAP7_75t_R``), and
   by rounding (two decimals in the views, three in the reports). Over the
   1,545 arcs of each build compared at three corners (515 a corner), the
-  largest difference was 1.81 ps (a setup arc at SS, the view the more
-  pessimistic) and the largest on a clock-to-output arc 0.76 ps (release 1.1
-  run, both builds alike). A
+  largest difference was 1.95 ps (a setup arc at SS, the view the more
+  pessimistic) and the largest on a clock-to-output arc 0.78 ps (the runs
+  of record *ENABLE writes during a core reset, and the top laid out again*,
+  both builds alike). A
   bound from the tables' second differences is looser, up to 5 ps on the
   clock-to-output tables' coarse load index (1.6, 11.5, 46 and 92 fF), and is
   not what the check uses.
@@ -495,24 +496,22 @@ their drops add: 2.0% at the top and 1.0% in the slice (14 mV and 7 mV of
      - its M6 straps, as ideal supplies
    * - top
      - 2.0%
-     - 1.216%, 8.51 mV
-     - 1.496%, 10.5 mV
+     - 1.217%, 8.52 mV
+     - 1.663%, 11.6 mV
      - bumps: ``VDD`` at (25 + 50i, 25 + 50j) um, ``VSS`` at (50 + 50i,
        50 + 50j) um
 
 The worst slice point is at the bank 7 history macro, and the top's worst
 points are inside ``u_slice0`` (``VDD``) and at a spine clock buffer in the
 south band (``VSS``). Even added at their worst points, the two levels come to
-2.2% on ``VSS`` against the 3%. A chip that feeds the engine other than
+2.4% on ``VSS`` against the 3%. A chip that feeds the engine other than
 through bumps on that grid must compute the top's drop again. The power
 behind these figures is 254.87 mW a slice (its sign-off, ``test=rate``,
 typical corner), which the top takes for each of its four slices, and
-1,042.2 mW for the engine (``test=workload``), with the SRAMs at the
+1,042.0 mW for the engine (``test=workload``), with the SRAMs at the
 specification's full-load figures. The ECO build's figures are 0.710% /
-0.726% in the slice and 1.217% / 1.497% at the top, with 254.99 mW a slice
-and 1,042.6 mW for the engine. Until release 1.1 the tops took each slice at
-255.28 mW, the first full pass's figure (drop 1.218% / 1.498%, engine
-1,043.8 mW).
+0.726% in the slice and 1.217% / 1.663% at the top, with 254.99 mW a slice
+and 1,042.5 mW for the engine.
 
 Budgets
 -------
@@ -527,8 +526,8 @@ counts from the mean clock arrival at the slice's port registers, so the
 slice's insertion spends none of it. Every minimum delay is 0.
 
 The budgets only split the period. Flat timing across both levels with
-extracted parasitics is what closes the boundary: setup +3.5 ps at SS and
-hold +9.2 ps at FF in the ``func`` mode, and +217.8 ps and +9.2 ps in the
+extracted parasitics is what closes the boundary: setup +2.7 ps at SS and
+hold +10.5 ps at FF in the ``func`` mode, and +217.6 ps and +10.5 ps in the
 ``shift`` mode, with paths timed into and out of every slice.
 
 SRAM views

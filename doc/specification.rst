@@ -577,6 +577,12 @@ wide and holds 11 straps. On the final top of the third pass they block 124
 of its 467 M7 tracks (27%), 98 of them under the metal, and the spine's
 signals route on the rest with no router DRC violation.
 
+The route stage repairs timing on the global route's wires. An ECO stage on
+the routed top then times it on extracted wires, sizes the cells of the setup
+paths that keep less than 12 ps at SS, and lets the router mend only their
+nets. The paths that it works on are the ``m_axis_tready`` paths into the
+merge's skid and output registers, which set the top's setup slack.
+
 For static drop, VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at
 (50 + 50i, 50 + 50j) um. The 3% limit is shared as 2.0% at the top and 1.0%
 in the slice, 14 mV and 7 mV of 0.7 V at the typical corner.

@@ -320,6 +320,33 @@ figure is an estimate.
      - 0
      - 0
      - 222,925
+   * - `ENABLE writes, top laid out again <2026-12-26-enable-write.rst>`_, func, before the ECO stage
+     - top
+     - GDS
+     - -1.6
+     - -0.002
+     - +10.5
+     - 0
+     - 0
+     - 222,911
+   * - `ENABLE writes, top laid out again <2026-12-26-enable-write.rst>`_, func, sign-off slack
+     - top
+     - GDS, whole run (PASS)
+     - +1.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 222,911
+   * - `ENABLE writes, top laid out again <2026-12-26-enable-write.rst>`_, func, sign-off slack
+     - ECO top
+     - GDS, whole run (PASS)
+     - +1.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 222,911
 
 Area is the design area that the flow reports (cells and macros), in um2.
 

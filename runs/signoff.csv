@@ -30,30 +30,30 @@ lme_slice_eco,synth_cells,77663
 lme_slice_eco,timed_endpoints,68164
 lme_slice_eco,wire_length_um,803894
 monviso_lme,bench_bytes_per_cycle,32
-monviso_lme,cell_area_um2,5000.75
+monviso_lme,cell_area_um2,4987.42
 monviso_lme,core_area_um2,249099
 monviso_lme,die_area_um2,249876
 monviso_lme,excepted_endpoints,640
 monviso_lme,exceptions,14
-monviso_lme,hold_slack_ns,0.005517
+monviso_lme,hold_slack_ns,0.009934
 monviso_lme,max_delays_ns,0.6667
 monviso_lme,period_ns,0.6667
-monviso_lme,power_mw,1042.16
-monviso_lme,setup_slack_ns,0.010733
-monviso_lme,synth_cells,24429
+monviso_lme,power_mw,1042.02
+monviso_lme,setup_slack_ns,0.001141
+monviso_lme,synth_cells,24464
 monviso_lme,timed_endpoints,31276
-monviso_lme,wire_length_um,340941
+monviso_lme,wire_length_um,339299
 monviso_lme_eco,bench_bytes_per_cycle,32
-monviso_lme_eco,cell_area_um2,5000.75
+monviso_lme_eco,cell_area_um2,4987.42
 monviso_lme_eco,core_area_um2,249099
 monviso_lme_eco,die_area_um2,249876
 monviso_lme_eco,excepted_endpoints,640
 monviso_lme_eco,exceptions,14
-monviso_lme_eco,hold_slack_ns,0.005517
+monviso_lme_eco,hold_slack_ns,0.009934
 monviso_lme_eco,max_delays_ns,0.6667
 monviso_lme_eco,period_ns,0.6667
-monviso_lme_eco,power_mw,1042.64
-monviso_lme_eco,setup_slack_ns,0.010733
-monviso_lme_eco,synth_cells,24429
+monviso_lme_eco,power_mw,1042.5
+monviso_lme_eco,setup_slack_ns,0.001141
+monviso_lme_eco,synth_cells,24464
 monviso_lme_eco,timed_endpoints,31276
-monviso_lme_eco,wire_length_um,340941
+monviso_lme_eco,wire_length_um,339299

@@ -20,79 +20,71 @@ block and APB band at the north end.
 ## Status
 
 There are two builds. The **frozen** build is the design as signed off at RTL
-freeze (commit `3845d51`). The **ECO** build adds the case-insensitive compare
-as an ECO on the frozen slice's final database (`flow/eco/nocase.tcl`), with
-its RTL and test changes as patches in `eco/` that make applies to a copy of
-the sources.
+freeze (commit `3845d51`) with one later fix in the register block: a write to
+ENABLE while the core domain is in reset ends with `apb_pslverr` (commit
+`eefd138`). The **ECO** build adds the case-insensitive compare as an ECO on
+the frozen slice's final database (`flow/eco/nocase.tcl`), with its RTL and
+test changes as patches in `eco/` that make applies to a copy of the sources.
+Both builds share the top's layout, which was laid out again for the register
+block's fix and closed by the top's ECO stage (`flow/top/eco.tcl`, setup repair
+on the extracted wires of the routed top).
 
-**Release 1.1** is commit `f3b4ea1`. The release run (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty
-build folder, then `make handoff`; run record *Release 1.1 run*) built both
-builds to GDS from committed files, made the whole sign-off run of each level
-of each build with the release bars, ran the project's own checks of both
-builds, and filled the hand-off folders. Every figure below comes from that
-run unless its row names another. Later commits change only documents and
-run records.
+The figures below come from the whole sign-off runs at commit `c45ddc0`
+(run record *ENABLE writes during a core reset, and the top laid out again*),
+unless a row names another. The flow rebuilt both builds to GDS from committed
+files in the working build, each level of each build had its whole sign-off
+run (the tops with the release bars), and the project's own checks of both
+builds passed. Later commits change only documents, run records, a comment of
+the ECO stage and the recorded figures.
 
-- Frozen build: **signed off** at the release bars. `lme_slice` and then
-  `monviso_lme` ended SIGNOFF PASS in the release run.
-- ECO build: **signed off** at the release bars. `lme_slice_eco` and then
-  `monviso_lme_eco` ended SIGNOFF PASS in the release run.
-- `make signoff` ended with exit 0: every own check of both builds passed,
+- Frozen build: **signed off**. `lme_slice` and then `monviso_lme` ended
+  SIGNOFF PASS.
+- ECO build: **signed off**. `lme_slice_eco` and then `monviso_lme_eco` ended
+  SIGNOFF PASS.
+- Every own check of both builds passed (`make own-checks own-checks-eco`),
   the check of the engine's views among them.
 
-Release 1.1 follows release 1.0 (commit `1328ad3`, run record *Release 1.0
-run*), whose figures it repeats but for the tops' power. Release 1.0 signed
-off the frozen build and the ECO slice; its ECO top ended SIGNOFF FAIL on the
-`frozen` item alone, which it listed as a `tool:` row in `signoff/pending`.
-That row did not hold: the fault was the ECO top's configuration, which asked
-the command to compare the top's layout with the frozen top's, which it
-equals byte for byte, and the command rightly stops on a layout start equal to
-the final layout. Release 1.1 starts that check at the frozen top's final
-netlist (ports, netlist and clock tree), and keeps the layout's sameness with
-the project's own checks (`make eco-top-unchanged` and the floorplan check).
-It also hands over the engine's own abstract and timing views with a check
-of them against its final timing, constraints that stand alone, and the
-summary of each whole run; and it judges each top's power and drop with every
-slice at its own run's power (254.87 mW frozen, 254.99 mW ECO) in place of
-the first full pass's 255.28 mW.
+The slices are those of **release 1.1** (commit `f3b4ea1`, run record *Release
+1.1 run*): their inputs are unchanged, they were rebuilt from them, and their
+runs gave release 1.1's figures. Release 1.1 was the last release run from a
+clean checkout; none has been made of the current top.
 
-The ECO's compare-path figures come from `make path-reports` on the same ECO
-layout (record *Worst paths of the frozen build*, and the ECO record for
-after the ECO). Both levels' and both builds' recorded figures are in
-`runs/signoff.csv`. A clean CI run of `e9ed03b` (the release's code)
-passed in 34 minutes on an idle machine (record *Release 1.1 run*), over the
-30-minute aim; one of `c66547f` had passed in 29 minutes.
-Timing rests on typical-only SRAM views with a 10% derate, so it is an
+The ECO's compare-path figures come from `make path-reports` on the ECO slice's
+layout (record *Worst paths of the frozen build*, and the ECO record for after
+the ECO). Both levels' and both builds' recorded figures are in
+`runs/signoff.csv`. A clean CI run of `e9ed03b` (release 1.1's code) passed in
+34 minutes on an idle machine (record *Release 1.1 run*), over the 30-minute
+aim. Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
-| target | specification | frozen build | ECO build | from (release 1.1 run: commit `f3b4ea1`, record *Release 1.1 run*) |
+| target | specification | frozen build | ECO build | from (whole runs at commit `c45ddc0`, record *ENABLE writes during a core reset, and the top laid out again*) |
 |---|---|---|---|---|
-| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | release 1.1 run: slice sign-off runs |
-| core clock, top | 666.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (slices by their views); shift +227.7 ps | setup +10.7 ps SS, hold +5.5 ps FF (ECO slices by their views); shift +227.7 ps | release 1.1 run: top sign-off runs |
-| flat timing across both levels | must close | func setup +3.5 ps SS, hold +9.2 ps FF; shift +217.8 ps | func setup +3.3 ps SS, hold +9.2 ps FF; shift +217.8 ps | release 1.1 run: `make flat-timing`, `make flat-timing-eco` |
-| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | release 1.1 run: ECO benches `test=nocase`; paths: `make path-reports` on the ECO layout of `b4f92df`, which the release 1.0 and 1.1 runs rebuilt byte for byte (record *ECO: case-insensitive compare*) |
-| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | release 1.1 run: ECO slice sign-off (`frozen`, goals) |
-| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | release 1.1 run: engine bench, `test=workload` |
-| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | release 1.1 run: slice bench, `test=latency` |
-| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | release 1.1 run: slice bench |
-| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | release 1.1 run: floorplan check |
-| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | release 1.1 run: top final layout |
-| channels between slices | at most 10 um | 6.060 um | the same | release 1.1 run: floorplan check |
-| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | release 1.1 run: sign-off size, target checks |
-| spine cells | about 30,000 | 24,429 synthesized, 30,818 routed | the same | release 1.1 run: top synthesis |
-| SLVT share | at most 28% a level | slice 15.6%, top 10.7% | slice 15.6%, top 10.7% | release 1.1 run: target checks |
-| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 6.2 ps SS | the same | release 1.1 run: clock checks |
-| ingress and match ends (R5) | one mean arrival | 4.1 ps apart at SS | 4.1 ps | release 1.1 run: clock checks |
-| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | release 1.1 run: floorplan check |
-| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.50% | slice 0.726%; top VDD 1.22%, VSS 1.50% | release 1.1 run: sign-off runs |
-| power | | slice 254.87 mW, engine 1,042.2 mW | slice 254.99 mW, engine 1,042.6 mW | release 1.1 run: sign-off runs (each top with every slice at its own run's power) |
-| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | release 1.1 run: sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | release 1.1 run: sign-off mutants |
+| core clock, slice | 666.7 ps at SS, 0.63 V, 100 C | setup +2.5 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | setup +2.6 ps SS, hold +10.9 ps FF; shift +2,711.7 ps | slice sign-off runs |
+| core clock, top | 666.7 ps | setup +1.1 ps SS, hold +9.9 ps FF (slices by their views); shift +227.6 ps | setup +1.1 ps SS, hold +9.9 ps FF (ECO slices by their views); shift +227.6 ps | top sign-off runs |
+| flat timing across both levels | must close | func setup +2.7 ps SS, hold +10.5 ps FF; shift +217.6 ps | func setup +2.7 ps SS, hold +10.5 ps FF; shift +217.6 ps | `make flat-timing`, `make flat-timing-eco` |
+| case-insensitive compare | nocase folds ASCII letters only | exact compare | every byte pair as specified; compare paths +3.3 ps (needle) and +66.1 ps (history) worst at SS | ECO benches `test=nocase` in the ECO runs; paths: `make path-reports` on the ECO slice's layout, which these runs took unchanged from release 1.1 (record *ECO: case-insensitive compare*) |
+| ECO size | outline, pins, macros and clock tree as frozen | | 478 cells added, 0 removed, 23 resized, 6 moved, 1,310 nets routed again; frozen items unchanged | ECO slice sign-off (`frozen`, goals) |
+| ingress rate | 32 bytes a cycle | 32.00 | 32.00 | engine bench, `test=workload` |
+| match latency at the slice | at most 15 cycles | 15 worst (12 and 13 without contention) | 15 | slice bench, `test=latency` |
+| candidate rate | min(8/3, 2) = 2 a cycle | 1.921 on random indices, 2.000 alternating | the same | slice bench |
+| slice outline | 2:1, long edge on the spine, 62% | 164.97 x 329.94 um, 62% routed | the same (held) | floorplan check |
+| top die | at most 249,877 um2 | 359.964 x 694.170 um, core 359.964 x 692.010 um, 89% | the same (held) | top final layout |
+| channels between slices | at most 10 um | 6.060 um | the same | floorplan check |
+| slice cells | about 65,000 (NUM_BANKS = 8) | 79,770 synthesized, 89,667 routed | 90,145 routed | sign-off size, target checks |
+| spine cells | about 30,000 | 24,464 synthesized, 30,865 routed | the same | top sign-off size, target checks |
+| SLVT share | at most 28% a level | slice 15.6%, top 10.6% | slice 15.6%, top 10.6% | target checks |
+| port registers against their mean | within 30 ps | slice 11.7 ps SS, top 7.5 ps SS | the same | clock checks |
+| ingress and match ends (R5) | one mean arrival | 3.0 ps apart at SS | 3.0 ps | clock checks |
+| routing layers | slice M1 to M6; top signals to M7, power M8 and M9 | within them, router DRC 0 at both levels | the same | floorplan check |
+| static IR drop | 3% (2.0% top, 1.0% slice) | slice 0.725%; top VDD 1.22%, VSS 1.66% | slice 0.726%; top VDD 1.22%, VSS 1.66% | sign-off runs |
+| power | | slice 254.87 mW, engine 1,042.0 mW | slice 254.99 mW, engine 1,042.5 mW | sign-off runs (each top with every slice at its own run's power) |
+| coverage | 90% lines and branches | slice 100%, engine 99.9% lines and 99.4% branches | slice 100%, engine 99.9% lines and 99.4% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | slice 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20 | sign-off mutants |
 
 Closed: RTL freeze, both levels routed and streamed to GDS and signed off in
-both builds, the ECO stage on the frozen slice, the release runs of both
-builds with the project's own checks (flat timing, targets, floorplan held to
+both builds, the ECO stage on the frozen slice, the register block's refusal
+of ENABLE writes during a core reset with the top laid out again and closed by
+its ECO stage, the release runs of both builds with the project's own checks (flat timing, targets, floorplan held to
 the frozen databases, scan flush, four-state, equivalence, the engine's
 views), the hand-off folders built by `make handoff` from a clean checkout,
 the engine's abstract and timing views, constraints that stand alone, the
@@ -102,22 +94,30 @@ Open:
 
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
-  1 to 4 (frozen; the ECO slice seeds 1 to 3) and the top's seeds 1 to 3; the
+  1 to 4 (frozen; the ECO slice seeds 1 to 3) and, on the current top layout,
+  the default draw alone (seeds 1 to 3 passed on release 1.1's top); the
   windows that no draw took are not checked;
+- the top keeps 1.1 ps of setup slack at SS on the `m_axis_tready` paths into
+  the merge's skid and output registers, against 10.7 ps on release 1.1's
+  layout. The ECO stage sizes every cell that it can on them; more margin
+  needs another fanout of the handshake term (record *ENABLE writes during a
+  core reset, and the top laid out again*);
+- no release run from a clean checkout has been made of the current top;
 - every timing figure rests on the SRAMs' typical-only views;
 - the engine's timing views cover the `func` mode only; shift at the chip is
   timed with the written `shift` constraints on the engine's netlist;
 - the view check compares the engine's setup and clock-to-output arcs of the
   ingress, match and APB pins; its hold arcs, the reset and scan pins' arcs
   and the clock tree paths were not compared, and its 3 ps tolerance rests on
-  the largest difference seen (1.81 ps), since a bound from the tables'
+  the largest difference seen (1.95 ps), since a bound from the tables'
   second differences is looser (up to 5 ps; *Integration notes*, Views of
   the engine);
 - the slice's timing views are not compared arc by arc with its final timing
   as the engine's are; the top's sign-off reads them, and flat timing across
   both levels closes the boundary;
-- the release run took 5 h 04 min, its two top runs' DRC twice as long side by
-  side as release 1.0's;
+- release 1.1's run took 5 h 04 min, its two top runs' DRC twice as long side
+  by side as release 1.0's (the top runs at `c45ddc0` took 1 h 12 min side by
+  side);
 - CI time: 34 minutes for `e9ed03b` on an idle machine, over the 30-minute
   aim; runs have taken 25 to 38 minutes with the same graph (run records *CI
   time*, *Release 1.0 run*, *ECO sign-off with the added tests*, *Release
@@ -141,8 +141,8 @@ Open:
 ## Hand-off
 
 `make signoff` and then `make handoff`, from a clean checkout, fill
-`build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB in the
-release 1.1 run). Each slice folder holds the database, DEF, GDS, final netlist,
+`build/handoff/{frozen,eco}/{lme_slice,monviso_lme}` (2.3 GB after the runs
+of record *ENABLE writes during a core reset, and the top laid out again*). Each slice folder holds the database, DEF, GDS, final netlist,
 SPEF at the slow and the fast corner, the constraints of both modes as its
 final timing session wrote them (`lme_slice.func.sdc`, `lme_slice.shift.sdc`,
 reference pins resolved, so they stand alone), the LEF abstract, Liberty at
