@@ -329,6 +329,6 @@ The run record *ENABLE writes during a core reset, and the top laid out again*
 holds the current figures: the sign-off verdict of every level of both builds,
 the worst setup and hold slack of each level, mode and corner, and the flat
 timing slacks of each build in both modes. Every level passed, and flat timing
-closed in both modes. The element delays
-and needs in the budget tables above are estimates from lumped loads, and every
-timing figure rests on the SRAMs' typical views with the 10% derate.
+closed in both modes. The element delays and needs in the budget tables above
+are estimates from lumped loads, and every timing figure rests on the SRAMs'
+typical views with the 10% derate.

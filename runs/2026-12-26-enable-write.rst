@@ -258,6 +258,15 @@ engine is 99.852% of lines and 99.411% of branches (ECO 99.853% and 99.413%),
 mutants 30 of 30 and 20 of 20 at both tops. The slices' figures equal release
 1.1's.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``1a72d42`` with an empty home folder, on
+the otherwise idle machine, passed from 16:50:18 to 17:05:26 (15 min 08 s),
+with the top's ECO stage in its flow: ``ci: 1 passed, 0 failed``. The
+release 1.1 record's run of ``e9ed03b`` had taken 34.0 minutes with nearly
+the same graph.
+
 What was not done
 -----------------
 
@@ -267,8 +276,9 @@ What was not done
   exit 0, each folder's sign-off PASS). The final DEF, netlist, parasitics,
   GDS and databases of the top, rebuilt after the comment change of
   ``flow/top/eco.tcl``, are byte for byte those that the runs judged.
-- DRC judged the top's default draw of windows only; the other draws that
-  passed on release 1.1's top were not repeated on this layout.
+- DRC judged the top's default draw in the whole runs, and seed 2 in runs of
+  its own (``--only drc --seed 2``, both tops PASS, 3,319 and 3,320 s side by
+  side); the other windows are unchecked on this layout.
 - The match port paths keep only 1.1 ps of setup slack at sign-off. A wider
   margin needs a different fanout of the handshake term (a tree in place of
   the chain) or an earlier input register, which this change did not take on.

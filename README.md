@@ -52,9 +52,10 @@ clean checkout; none has been made of the current top.
 The ECO's compare-path figures come from `make path-reports` on the ECO slice's
 layout (record *Worst paths of the frozen build*, and the ECO record for after
 the ECO). Both levels' and both builds' recorded figures are in
-`runs/signoff.csv`. A clean CI run of `e9ed03b` (release 1.1's code) passed in
-34 minutes on an idle machine (record *Release 1.1 run*), over the 30-minute
-aim. Timing rests on typical-only SRAM views with a 10% derate, so it is an
+`runs/signoff.csv`. A clean CI run of `1a72d42` with an empty home folder
+passed in 15 minutes on an idle machine (record *ENABLE writes during a core
+reset, and the top laid out again*), within the 30-minute aim; one of
+`e9ed03b` had taken 34. Timing rests on typical-only SRAM views with a 10% derate, so it is an
 estimate.
 
 | target | specification | frozen build | ECO build | from (whole runs at commit `c45ddc0`, record *ENABLE writes during a core reset, and the top laid out again*) |
@@ -94,9 +95,9 @@ Open:
 
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
-  1 to 4 (frozen; the ECO slice seeds 1 to 3) and, on the current top layout,
-  the default draw alone (seeds 1 to 3 passed on release 1.1's top); the
-  windows that no draw took are not checked;
+  1 to 4 (frozen; the ECO slice seeds 1 to 3) and, on the current top layout
+  of both builds, the default draw and seed 2 (seeds 1 to 3 passed on release
+  1.1's top); the windows that no draw took are not checked;
 - the top keeps 1.1 ps of setup slack at SS on the `m_axis_tready` paths into
   the merge's skid and output registers, against 10.7 ps on release 1.1's
   layout. The ECO stage sizes every cell that it can on them; more margin
@@ -118,11 +119,11 @@ Open:
 - release 1.1's run took 5 h 04 min, its two top runs' DRC twice as long side
   by side as release 1.0's (the top runs at `c45ddc0` took 1 h 12 min side by
   side);
-- CI time: 34 minutes for `e9ed03b` on an idle machine, over the 30-minute
-  aim; runs have taken 25 to 38 minutes with the same graph (run records *CI
-  time*, *Release 1.0 run*, *ECO sign-off with the added tests*, *Release
-  1.1 run*), and the longest branch is the ECO top's bench, coverage and
-  mutant run (1,626 s);
+- CI time: 15 minutes for `1a72d42` on an idle machine, where runs of
+  nearly the same graph had taken 25 to 38 minutes (run records *CI time*,
+  *Release 1.0 run*, *ECO sign-off with the added tests*, *Release 1.1
+  run*); the cause of that spread was not found, so the 30-minute aim is met
+  without a known margin;
 - the slice's three mutant survivors (needle `ce` held at 1 in banks 1 and 4,
   bit 1 of a `next_tag` reset value) are shown to change no output but stay
   survivors in the command's count;
