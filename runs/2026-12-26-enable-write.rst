@@ -276,9 +276,10 @@ What was not done
   exit 0, each folder's sign-off PASS). The final DEF, netlist, parasitics,
   GDS and databases of the top, rebuilt after the comment change of
   ``flow/top/eco.tcl``, are byte for byte those that the runs judged.
-- DRC judged the top's default draw in the whole runs, and seed 2 in runs of
-  its own (``--only drc --seed 2``, both tops PASS, 3,319 and 3,320 s side by
-  side); the other windows are unchecked on this layout.
+- DRC judged the top's default draw in the whole runs, and seeds 2 and 3 in
+  runs of their own (``--only drc --seed N``, both tops PASS each time; 3,319
+  and 3,320 s side by side for seed 2, 2,987 s each for seed 3); the other
+  windows are unchecked on this layout.
 - The match port paths keep only 1.1 ps of setup slack at sign-off. A wider
   margin needs a different fanout of the handshake term (a tree in place of
   the chain) or an earlier input register, which this change did not take on.

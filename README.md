@@ -96,8 +96,8 @@ Open:
 - the DRC deck checks a fifth of each die's windows (113 of 561 in the slice,
   504 of 2520 at the top). The draws that have passed are the slice's seeds
   1 to 4 (frozen; the ECO slice seeds 1 to 3) and, on the current top layout
-  of both builds, the default draw and seed 2 (seeds 1 to 3 passed on release
-  1.1's top); the windows that no draw took are not checked;
+  of both builds, seeds 1 to 3 (as on release 1.1's top); the windows that no
+  draw took are not checked;
 - the top keeps 1.1 ps of setup slack at SS on the `m_axis_tready` paths into
   the merge's skid and output registers, against 10.7 ps on release 1.1's
   layout. The ECO stage sizes every cell that it can on them; more margin
